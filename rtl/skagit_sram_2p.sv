@@ -1,0 +1,67 @@
+// Two-port 256x32 SRAM wrapper: port A writes, port B reads, read capture at the pins
+//
+// As in the single-port wrapper, every input must come from a register. The
+// March controller writes through port A and reads through port B, so both
+// ports' paths are tested.
+module skagit_sram_2p (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic chip_idle,
+  input  logic write_men,
+  input  logic [7:0] write_addr,
+  input  logic [31:0] write_data,
+  input  logic read_men,
+  input  logic [7:0] read_addr,
+  output logic [31:0] dout_q,
+  input  skagit_pkg::bist_req_t bist,
+  output logic bist_mismatch
+);
+
+  logic macro_a_men;
+  logic macro_b_men;
+  logic macro_a_bist_men;
+  logic macro_b_bist_men;
+  logic [31:0] unused_a_dout;
+  logic [31:0] macro_dout;
+  logic read_q;
+
+  assign macro_a_men = write_men & ~test_mode;
+  assign macro_b_men = read_men & ~test_mode;
+  assign macro_a_bist_men = bist.men & bist.wen & ~test_mode;
+  assign macro_b_bist_men = bist.men & bist.ren & ~test_mode;
+
+  always_ff @(posedge clk) begin
+    read_q <= (macro_b_men & ~bist.en) | (macro_b_bist_men & bist.en);
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      dout_q <= macro_dout;
+    end
+  end
+
+  assign bist_mismatch = bist.check & (dout_q != {32{bist.expect_value}});
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk), .A_MEN(macro_a_men), .A_WEN(1'b1), .A_REN(1'b0),
+    .A_ADDR(write_addr), .A_DIN(write_data), .A_DLY(1'b1), .A_DOUT(unused_a_dout),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(clk), .A_BIST_EN(bist.en), .A_BIST_MEN(macro_a_bist_men),
+    .A_BIST_WEN(1'b1), .A_BIST_REN(1'b0), .A_BIST_ADDR(bist.addr[7:0]),
+    .A_BIST_DIN({32{bist.data}}), .A_BIST_BM({32{1'b1}}),
+    .B_CLK(clk), .B_MEN(macro_b_men), .B_WEN(1'b0), .B_REN(1'b1),
+    .B_ADDR(read_addr), .B_DIN(32'h0), .B_DLY(1'b1), .B_DOUT(macro_dout),
+    .B_BM(32'h0),
+    .B_BIST_CLK(clk), .B_BIST_EN(bist.en), .B_BIST_MEN(macro_b_bist_men),
+    .B_BIST_WEN(1'b0), .B_BIST_REN(1'b1), .B_BIST_ADDR(bist.addr[7:0]),
+    .B_BIST_DIN(32'h0), .B_BIST_BM(32'h0)
+  );
+
+  always_ff @(posedge clk) begin
+    if (chip_idle) begin
+      assert (!macro_a_men && !macro_b_men && !macro_a_bist_men && !macro_b_bist_men)
+        else $error("SRAM enabled while the chip is idle");
+    end
+  end
+
+endmodule
