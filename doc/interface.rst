@@ -452,6 +452,9 @@ in reset, alone. A frame that is partly stored is aborted and its cells are
 returned (FRAMES_ABORTED). Grants still in the grant FIFO are lost without a
 count. Committed frames, queued grants and segments in progress are kept.
 
+rst_n also ends a March run in progress and clears DONE and FAIL, because
+the controllers are in the core domain.
+
 trst_n resets only the TAP and the IJTAG network: the TAP goes to
 Test-Logic-Reset, the IR selects IDCODE, the SIBs close and the TDR start bits
 become 0. A March run in progress goes on, and trst_n starts none.

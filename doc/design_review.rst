@@ -1,0 +1,185 @@
+Skagit-QM design review
+=======================
+
+The plan was reviewed before any design work, by working concrete cases through
+it step by step and recomputing its budgets. Only faults that a failing case
+shows were recorded. Each one led to a change in the plan, listed here with the
+bench run or sign-off run that covers it. Whether those runs pass is recorded
+in the run records, not here.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Frames and grants shared one FIFO and one ing_xoff. At full load the
+       buffer fills in about 0.2 ms, the enqueue stops inside a frame for lack
+       of cells, ing_xoff rises, and the grants that would free cells sit
+       behind that frame. With fewer than about a dozen grants already queued,
+       nothing is freed again and the chip deadlocks.
+     - Frames and grants get their own FIFOs and ing_xoff throttles frames
+       only. A frame reserves all its cells when it is admitted, and one that
+       arrives without room is dropped whole and counted. ing_xoff rises below
+       200 unreserved cells. Grants are always taken, and one that finds the
+       grant queue full is dropped, counted and raises irq_n.
+     - test=xoff
+   * - R2
+     - high
+     - The context update came from the context alone. Flow 3 holds two
+       70-byte frames and gets 16-byte grants. Grant 9 ends the first frame
+       and starts the second, whose length and head cell are known only after
+       a link hop and a read of its first word, so the state written and
+       bypassed to grant 10 is wrong.
+     - Offset and bytes left update in one cycle while the segment stays in
+       its cell and frame. Otherwise the chain walk supplies the new head cell
+       and frame length, and the next grant on that flow waits for the walk's
+       end state and takes it through the same bypass.
+     - test=chains, and the pipeline model
+   * - R3
+     - high
+     - Nothing gave the fragmenter a flow's first cell. After reset the first
+       frame on flow 4 lands in cell 0, the enqueue records its tail, and the
+       fragmenter's invalid head context has no cell to start from.
+     - After reset flow f owns cell f as head and tail, and the allocation
+       counter starts at NUM_FLOWS. An invalid context reads as cell f, offset
+       0 and bytes left 0.
+     - test=chains
+   * - R4
+     - high
+     - TDO at 40% of TCK into 8 pF. Half a period less the budget and
+       uncertainty leaves 4.7 ns, but the tck pad (0.8 ns), clock to output
+       (0.35 ns) and the output pad into 8 pF (3.9 ns) fail by about 0.5 ns
+       once derated.
+     - TDO is specified into 3 pF, the next device of a JTAG chain, so the pad
+       takes about 3.0 ns. The TDO register sits at its pad, clocked straight
+       from the tck pad, and is listed under ``[[timing.offset]]``.
+     - sign-off timing in func, scan and bist
+   * - R5
+     - medium
+     - The latency was counted from the prefetch register, which an
+       uncontended grant reaches three or four cycles after its queue write
+       because the two-port SRAM has no same-address bypass. From the queue
+       the header took 9 or 10 cycles.
+     - The limit counts from the grant queue write, and a grant that meets an
+       empty queue and an empty prefetch register is loaded into the prefetch
+       register at the same edge. The first header beat leaves at cycle 6, or
+       7 at the other divider phase.
+     - test=latency
+   * - R6
+     - medium
+     - ing_xoff came from clk_core, which left reset before the ingress domain.
+       With ing_clk stopped at reset release, ing_xoff fell, the host sent on
+       the first ing_clk edge, and the first beats were lost while the ingress
+       reset synchroniser released. Clearing CONTROL.INGRESS_RESET did the
+       same.
+     - ing_xoff stays high until the core has seen the ingress domain out of
+       reset, through a synchroniser.
+     - test=resets
+   * - R7
+     - medium
+     - A frame cut off by the ingress reset just before its last word had
+       already taken up to 63 cells. Only the fragmenter returned cells, and it
+       never reaches an uncommitted frame, so some 15 to 20 such resets use up
+       the shared cells.
+     - The enqueue walks an aborted frame's cells and returns them through the
+       free list's arbitrated push port.
+     - test=resets, and test=errors for 40 aborts at the last word
+   * - R8
+     - medium
+     - A March run leaves the memories at zero while the free list pointers,
+       allocation counter and valid bits keep their counts, so every later
+       allocation returns cell 0. The TDR start bit also survived rst_n, so
+       the controllers began a new run right after a functional reset.
+     - A run is allowed only while the datapath is disabled and drained, and
+       the datapath restarts empty. A run begins only on a rising edge of
+       START as seen in the core (case 4 below).
+     - test=bist
+   * - R9
+     - medium
+     - The scan SDC defined only clk_core, which left the TAP registers
+       unclocked and tdi, tms and tdo without delays, so the constraint checks
+       fail in scan mode.
+     - tck is defined at 50 ns in scan mode too, with the TAP budgets and the
+       crossing bounds.
+     - sign-off timing in scan
+   * - R10
+     - low
+     - Egress hold at the fast corner. The output pad falls 0.33 ns faster
+       than it rises into 8 pF, so a data bit that falls as eg_clk rises
+       arrives early at its pin, and hold misses by about 0.3 ns.
+     - Each egress data bit gets about 0.6 ns more delay than eg_clk, as delay
+       cells placed by the flow's script. Setup keeps about 8 ns of slack.
+     - sign-off timing in func and bist, fast corner
+   * - R11
+     - low
+     - The 14 north pads (1,120 um) do not fit in the west half of the
+       1,630 um north row.
+     - The ten signal pads take the west half, and the four supply pads follow
+       east of them, all west of the keep-out, with fillers between abutting
+       supply pads.
+     - floorplan check
+
+The review found these sound: 73 pads with six VDD and six VSS core pads,
+1.41 mm2 of macros and the die and core size from 53% utilization, the macro
+column of 2,428 um in a 2,450 um core, every SRAM signal pin on the bottom edge
+in Metal2, the bank read path (7.35 ns into a register at its pins), one word
+every 4.096 cycles at line rate and one every 8 on the egress, the port loads,
+the first-frame pointer rule, about 4 ns of ingress and 8 ns of egress setup
+slack, and the 1.6% IR limit at full-load power.
+
+Second reading
+--------------
+
+A second reading of the revised plan found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 22 18
+
+   * - case
+     - failing case
+     - outcome
+     - covered by
+   * - 1
+     - The chain walk freed the cells it passed. It runs about ten times
+       faster than the egress, so on a long segment a cell could go back to
+       the free list, and be written by a new frame, before the egress had
+       read its data.
+     - Fixed: a cell is freed only after its last data word has been read
+       for the egress.
+     - test=xoff, test=full_load
+   * - 2
+     - Frames and grants travel in separate FIFOs, so a grant sent right
+       after a frame for the same flow could reach the fragmenter before that
+       frame was committed, and send fill instead of the frame.
+     - Fixed: each grant carries the count of frames begun before it, and
+       waits until that many have been resolved.
+     - test=order
+   * - 3
+     - The PHY could not tell where a short or odd-length segment ends.
+     - Settled: every segment is exactly G bytes including the 8-byte header,
+       with 0x00 fill after the backlog and DATA_BYTES in the header. An odd
+       G pads the last beat.
+     - test=errors
+   * - 4
+     - With START sent through a toggle synchroniser, trst_n after a memory
+       test cleared the start bit, which the core saw as a toggle and started
+       another run.
+     - Fixed: START is a level, and a run begins only on its synchronised
+       rising edge. The core-side synchroniser and edge register reset to 1.
+     - test=bist
+   * - 5
+     - Grants sent while the ingress domain was still in reset were lost
+       without any sign to the host.
+     - Settled: STATUS.INGRESS_READY, and after a reset the host sends no
+       message until ing_xoff has been low or INGRESS_READY reads 1.
+     - test=order, test=resets

@@ -1,0 +1,375 @@
+Skagit-QM integration notes
+===========================
+
+Skagit-QM is delivered as a complete IHP SG13G2 chip: a sealed and filled die
+with its own pad ring of 73 pads, one flat level named ``skagit_chip``. These
+notes give what the chip team needs to bond it, put it on a board, bring it up
+and test it. The ports, message formats and registers are specified in the
+Skagit-QM interface, and the design behind them in the Skagit-QM specification.
+
+Supplies and pads
+-----------------
+
+The core runs from VDD at 1.2 V nominal and was timed from 1.08 V (slow corner)
+to 1.32 V (fast corner). The pads run from IOVDD at 3.3 V nominal, 3.0 V to
+3.6 V in the pad corners. The SRAMs' VDD! and VDDARRAY! are joined to VDD on
+chip, so there is no separate array supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 12 12 12
+
+   * - side
+     - signal pads
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - west
+     - 20
+     - 2
+     - 2
+     - 1
+     - 1
+   * - east
+     - 19
+     - 2
+     - 2
+     - 1
+     - 1
+   * - north
+     - 10
+     - 1
+     - 1
+     - 1
+     - 1
+   * - south
+     - 4
+     - 1
+     - 1
+     - 1
+     - 1
+
+The 53 signal pads are sg13g2_IOPadIn for inputs and sg13g2_IOPadOut16mA for
+outputs. Every one of the twelve core supply pads must be bonded, because the
+static IR budget (1.6% at full-load power) assumes that all of them feed the
+core ring. The pad order on each side is in the LEF and GDS. ing_clk is in the
+middle of the west pads and eg_clk in the middle of the east pads, and on the
+north side the ten signal pads take the west half of the row.
+
+Board loads
+-----------
+
+Every output is timed into 8 pF, except tdo, which is timed into 3 pF because
+it drives only the next device of a JTAG chain. A heavier load slows the pad
+beyond the budgets below.
+
+Every output is driven at all times. spi_miso is driven low while spi_cs_n is
+high, irq_n is a push-pull output (low while an enabled status bit is set), and
+tdo is driven 0 outside Shift-IR and Shift-DR. None of them can share a line
+with another driver without an external buffer.
+
+.. list-table:: Timing at the chip's pins
+   :header-rows: 1
+   :widths: 28 72
+
+   * - ports
+     - requirement
+   * - ing_valid, ing_sof, ing_data
+     - valid at most 4.5 ns after the rising edge of ing_clk, held until at
+       least that edge of the next cycle (0 ns)
+   * - eg_valid, eg_sos, eg_data
+     - valid at least 8.8 ns before the next rising edge of eg_clk, held at
+       least 0 ns after it
+   * - tdi, tms
+     - launched on the falling edge of TCK, valid within 40% of the period
+   * - tdo
+     - changes after the falling edge of TCK, valid 40% of the period before
+       the rising edge (20 ns at 20 MHz)
+
+Route ing_clk with the ingress data lines and eg_clk with the egress data lines,
+matched in length, because the budgets above are measured at the chip's pins.
+The PHY's hold requirement must be met within the 0 ns guaranteed at the pins
+plus the board skew. ing_xoff, spi_miso and irq_n are asynchronous to their
+receivers and must be synchronised there.
+
+Reset and bring-up
+------------------
+
+1. Ramp the supplies with rst_n held low. Start clk_core (102.4 MHz) and
+   ing_clk (100 MHz). rst_n is asserted asynchronously, so it takes effect at
+   once. eg_clk is held low while rst_n is low.
+2. Release rst_n. Each clock domain leaves reset after two edges of its own
+   clock. The ingress domain stays in reset for as long as ing_clk is stopped.
+3. Wait until ing_xoff has been seen low, or STATUS.INGRESS_READY reads 1, with
+   ing_clk running. Messages sent before that are lost.
+4. Configure over SPI (mode 0, up to 10 MHz). Read ID (0x5A61) and NUM_FLOWS
+   to check the connection, set IRQ_ENABLE, and clear FLOW_CONTROL.ADMIT for
+   any flow that must not take frames. CONTROL resets with ENABLE at 1, so the
+   datapath takes messages as soon as the ingress is ready. Send no message
+   until the configuration is complete.
+5. Start sending frames and grants.
+
+The same wait as in step 3 applies after CONTROL.INGRESS_RESET is cleared.
+
+Host rules
+----------
+
+The host must follow these rules, and the chip loses frames or grants when it
+does not.
+
+- After ing_xoff rises at the pin, the host may begin at most one more frame
+  message, within 32 ing_clk cycles, and then begins none until ing_xoff falls.
+  A message already begun is sent to its end.
+- Grants are not held back by ing_xoff and should be sent as the maps require.
+- After rst_n, or after INGRESS_RESET is cleared, no message is sent, grants
+  included, until ing_xoff has been seen low or STATUS.INGRESS_READY reads 1.
+- A grant is served only after every frame sent before it on the bus has been
+  committed or dropped, so a flow's frames should be sent before the grants
+  meant to carry them.
+- A beat with ing_sof at 1 always begins a new message, and cuts short any frame
+  message still in progress, which is then aborted.
+
+A host that keeps the ing_xoff rule loses no frame for lack of room. The ingress
+bus, its message formats and the drop rules are in "Ingress bus" of the
+Skagit-QM interface.
+
+PHY side
+--------
+
+eg_clk is forwarded from the chip at 51.2 MHz, half of clk_core, and runs
+whenever rst_n is high. eg_valid, eg_sos and eg_data change after the rising
+edge of eg_clk, and the PHY samples them at the next rising edge.
+
+The length of every segment is fixed by its grant. A grant of G bytes gives
+exactly G bytes on the egress, sent as ceil(G/2) beats with eg_sos on the first
+one. The G bytes are the 8-byte header, then the data bytes from the flow's
+backlog, then fill bytes of 0x00. DATA_BYTES in the header tells the PHY how
+many data bytes there are. When G is odd, the low byte of the last beat is 0x00
+and is not part of the segment, and the PHY discards it. The PHY knows G from
+its own copy of the map, so it always knows where a segment ends, even for an
+empty flow. Segments may follow each other without an idle beat.
+
+Memory BIST through the TAP
+---------------------------
+
+The four March controllers are reached through the TAP (TCK up to 20 MHz) and
+the IJTAG network. The IJTAG instruction is 0b0100. Its register is a chain of
+four SIBs, and opening SIB n inserts the group n TDR right after it. With every
+SIB open the chain is 21 bits long. The table lists the bits in order from TDI
+to TDO, so the last bit shifted in lands in position 1 and the first bit
+shifted out comes from position 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 16 16 16 16
+
+   * - position
+     - bit
+     - clear (step 5)
+     - start (step 6)
+     - close (step 7)
+     - poll (step 9)
+   * - 1
+     - SIB0
+     - 1
+     - 1
+     - 0
+     - 1
+   * - 2 to 5
+     - group 0 FAIL 3 to 0
+     - any
+     - any
+     - any
+     - read
+   * - 6
+     - group 0 DONE
+     - any
+     - any
+     - any
+     - read
+   * - 7
+     - group 0 START
+     - 0
+     - 1
+     - 1
+     - 1
+   * - 8
+     - SIB1
+     - 1
+     - 1
+     - 0
+     - 1
+   * - 9, 10
+     - group 1 FAIL 1, 0
+     - any
+     - any
+     - any
+     - read
+   * - 11
+     - group 1 DONE
+     - any
+     - any
+     - any
+     - read
+   * - 12
+     - group 1 START
+     - 0
+     - 1
+     - 1
+     - 1
+   * - 13
+     - SIB2
+     - 1
+     - 1
+     - 0
+     - 1
+   * - 14, 15
+     - group 2 FAIL 1, 0
+     - any
+     - any
+     - any
+     - read
+   * - 16
+     - group 2 DONE
+     - any
+     - any
+     - any
+     - read
+   * - 17
+     - group 2 START
+     - 0
+     - 1
+     - 1
+     - 1
+   * - 18
+     - SIB3
+     - 1
+     - 1
+     - 0
+     - 1
+   * - 19
+     - group 3 FAIL 0
+     - any
+     - any
+     - any
+     - read
+   * - 20
+     - group 3 DONE
+     - any
+     - any
+     - any
+     - read
+   * - 21
+     - group 3 START
+     - 0
+     - 1
+     - 1
+     - 1
+
+The procedure for running all four groups together:
+
+1. Over SPI, write CONTROL with ENABLE at 0, stop sending messages, and poll
+   STATUS until DRAINED reads 1. A run starts only while the datapath is
+   drained.
+2. Reset the TAP (trst_n low, or five TCK cycles with TMS at 1) and go to
+   Run-Test/Idle.
+3. Shift 0b0100 into the IR and pass Update-IR. The bits shifted out are the
+   captured 0b0001.
+4. Shift four 1s through the closed chain and pass Update-DR. Every SIB is
+   open, and the chain is 21 bits long.
+5. Shift the "clear" column and pass Update-DR. This writes every START to 0,
+   in case an earlier session left one at 1. START is a level, and a run begins
+   only when the core sees it rise.
+6. Shift the "start" column and pass Update-DR. Every START goes from 0 to 1,
+   and each group starts a run.
+7. Optionally shift the "close" column and pass Update-DR. The SIBs close and
+   the chain is 4 bits long again, while START keeps its value and the runs go
+   on.
+8. Wait in Run-Test/Idle. Groups 0 and 1 take about 100 us (10 x 1024 cycles
+   of clk_core), about 2,000 TCK cycles at 20 MHz. Group 3 takes about 25 us
+   and group 2 about 6.3 us.
+9. If the SIBs were closed, reopen them as in step 4. Then shift the "poll"
+   column. Capture-DR loads DONE and FAIL, and the poll values write back what
+   is already there, so Update-DR changes nothing. Repeat until every DONE is 1.
+   DONE reaches the TCK domain through a synchroniser, a few TCK cycles after
+   the run ends.
+10. A group passed when all its FAIL bits are 0. Each FAIL bit names one
+    memory, as listed in "IJTAG network" of the Skagit-QM interface.
+11. Shift the "clear" column and pass Update-DR, which writes every START to
+    0. Then shift the "close" column with every START at 0 and pass Update-DR,
+    which closes the SIBs and leaves START at 0 for the next session.
+12. Write CONTROL with ENABLE at 1. The datapath restarts empty: no backlog,
+    every flow at sequence 0 and every cell free.
+
+Every scan from step 6 to step 10 must keep START at 1. Writing it to 0 and
+back to 1 in between starts a new run.
+
+trst_n during a session closes the SIBs and writes START to 0, which starts no
+run. A run in progress goes on, and its DONE and FAIL can still be read after
+steps 3, 4 and 9. rst_n stops a run in progress and clears the controllers, so
+read the results before any functional reset.
+
+Scan
+----
+
+Scan uses four chains of equal length, with every register outside the TCK
+domain on them.
+
+- test_mode is held at 1 for the whole test. It selects clk_core at every
+  scanned register's clock root, bypasses the reset synchronisers and holds the
+  SRAMs disabled.
+- clk_core is the scan clock, at up to 25 MHz (40 ns).
+- scan_en at 1 shifts, and at 0 captures.
+- Chain i enters on ing_data[i] and leaves on eg_data[i], for i from 0 to 3.
+  Inputs and outputs are timed to 40% of the 40 ns period (16 ns).
+- rst_n reaches the flops directly while test_mode is 1, so hold it at 1 during
+  shift and capture.
+- The TAP and IJTAG registers are not on the chains and are tested through the
+  TAP.
+
+The chain order is set by placement, so the chain contents and lengths are
+taken from the final netlist.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - the sealed, filled die with its pad ring
+   * - LEF
+     - the die's abstract with its pads and the keep-out
+   * - Liberty
+     - the chip's pin timing at the slow, typical and fast corners
+   * - netlist
+     - the final Verilog netlist, with pads, scan chains and the flow's
+       delay cells
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - one constraint file for each mode: func, scan and bist
+
+With them come the power figures at idle, quarter load and full load, and the
+log of the final-netlist simulation that runs every BIST group together.
+
+Keep-out for the process monitor and thermal sensor
+---------------------------------------------------
+
+A 300 by 300 um area in the north-east corner of the core is kept free for a
+process monitor and a thermal sensor that are added at tapeout. It holds no
+standard cells, and it has routing blockages on Metal1 to Metal5, standard-cell
+rails included. Only the TopMetal1 and TopMetal2 power stripes cross it, so VDD
+and VSS are available there on the top metals. No signal of the chip enters the
+area, and the east and north pads all stay clear of it.
+
+With the estimated outline (core 1.55 by 2.45 mm inside a 2.27 by 3.17 mm die)
+the area spans 1,610 to 1,910 um in x and 2,510 to 2,810 um in y from the die's
+south-west corner. The outline is fixed at RTL freeze, and the LEF gives the
+final position.
