@@ -129,8 +129,8 @@ Bytes 2 and 3 of a frame are the DOCSIS LEN field (big-endian), and the frame
 length is 6 + LEN. A frame message is handled as follows, in this order:
 
 1. A flow number of NUM_FLOWS or more, or a declared length outside 6 to 2047,
-   drops it (FRAMES_DROPPED_LENGTH). Its data beats are then ignored up to the
-   next ing_sof.
+   drops it (FRAMES_DROPPED_LENGTH) and sets IRQ_STATUS.LENGTH_DROP. Its data
+   beats are then ignored up to the next ing_sof.
 2. When the datapath is disabled (CONTROL.ENABLE at 0, or a March run in
    progress) or the flow's FLOW_CONTROL.ADMIT bit is 0, it is dropped
    (FRAMES_DROPPED_OFF).

@@ -287,7 +287,8 @@ module skagit_chip
     .event_frame_in(event_frame_in), .event_drop_room(event_drop_room),
     .event_drop_length(event_drop_length), .event_drop_off(event_drop_off),
     .event_abort(event_abort), .event_grant_in(event_grant_in),
-    .event_grant_drop(event_grant_drop | event_grant_invalid), .event_segment(event_segment)
+    .event_grant_drop(event_grant_drop), .event_grant_invalid(event_grant_invalid),
+    .event_segment(event_segment)
   );
 
   // Datapath state for the SPI status, BIST hand-over and idle assertions
