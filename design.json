@@ -15,6 +15,7 @@
     "rtl/skagit_enqueue.sv",
     "rtl/skagit_banks.sv",
     "rtl/skagit_frag.sv",
+    "rtl/skagit_frag_reader.sv",
     "rtl/skagit_aligner.sv",
     "rtl/skagit_spi.sv",
     "rtl/skagit_tap.sv",
@@ -24,16 +25,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 9.765625, "target_ns": 9.765625},
-    {"port": "ing_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_core",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    },
+    {
+      "port": "ing_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "skagit_tb",
-    "files": ["tb/skagit_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/skagit_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -61,7 +88,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/func.sdc"]},
-  "goal": {"figure": "bench_grant_to_header_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_grant_to_header_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
