@@ -150,8 +150,11 @@ Grants
 A grant asks for one segment of G bytes on the egress for its flow. Grants are
 never throttled by ing_xoff. A grant whose flow number is NUM_FLOWS or more, or
 whose size is outside 16 to 4096, is dropped. A grant that arrives while the
-datapath is disabled is dropped. A grant that finds the grant queue full (256
-grants waiting, not counting the one being served) is dropped. Each of these
+datapath is disabled is dropped. A grant that finds the grant queue full is
+dropped. The queue holds 256 grants, and the fragmenter takes up to two more
+from it ahead of the segment on the egress (one whose header waits for the
+egress and one in its prefetch register), so while a long segment is sent the
+259th grant behind it is the first dropped. Each of these
 counts in GRANTS_DROPPED and sets IRQ_STATUS.GRANT_DROP. Every other grant is
 queued (GRANTS_IN) and served in arrival order, one segment per grant.
 
@@ -187,7 +190,9 @@ Let A be the rising edge of ing_clk that samples the last beat of a grant. The
 grant FIFO is written at the next rising edge of ing_clk, A+1. When no frame
 message is waiting ahead of the grant, the grant is written into the grant
 queue at the fifth rising edge of clk_core after A+1. That edge ends cycle 0 of
-the fragmentation pipeline.
+the fragmentation pipeline. The count holds in a simulation without delays. In
+silicon, where a clk_core edge can nearly coincide with A+1, the pointer
+synchroniser may take one more edge, so the write is at the fifth or sixth.
 
 Egress bus
 ----------
@@ -449,8 +454,8 @@ out of reset.
 
 CONTROL.INGRESS_RESET holds the ingress domain and both sides of its two FIFOs
 in reset, alone. A frame that is partly stored is aborted and its cells are
-returned (FRAMES_ABORTED). Grants still in the grant FIFO are lost without a
-count. Committed frames, queued grants and segments in progress are kept.
+returned (FRAMES_ABORTED). Frames still wholly in the frame FIFO and grants
+still in the grant FIFO are lost without a count. Committed frames, queued grants and segments in progress are kept.
 
 rst_n also ends a March run in progress and clears DONE and FAIL, because
 the controllers are in the core domain.
