@@ -1,0 +1,70 @@
+# Skagit-QM implementation flow: synthesis, floorplan, power grid, placement
+#
+# Each stage restarts from the previous stage's checkpoint under build/flow.
+# A stage is redone when the content of its inputs changes: its stamp file
+# holds a hash of those inputs and is rewritten only when the hash differs.
+
+FLOW_BUILD := build/flow
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_THREADS := $(if $(filter 4 8,$(THREADS)),$(THREADS),8)
+FLOW_ENV := THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen
+FLOW_OPENROAD := openroad -no_init -no_splash -exit
+FLOW_SDC := flow/func.sdc flow/scan.sdc flow/bist.sdc flow/clocks.tcl
+
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-bad FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place.odb
+
+# $(1): the stamp, $(2): the input files
+define flow_stamp
+	@mkdir -p $(FLOW_BUILD)
+	@{ echo "$(2)"; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call flow_stamp,$@,$(FLOW_RTL) flow/synth.tcl flow/common.tcl)
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v FORCE
+	$(call flow_stamp,$@,$< flow/floorplan.tcl flow/common.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
+	$(call flow_stamp,$@,$< flow/pdn.tcl flow/common.tcl)
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/pdn.odb FORCE
+	$(call flow_stamp,$@,$< flow/place.tcl flow/common.tcl $(FLOW_SDC))
+
+# Logs stay in build/flow; a failing stage prints the end of its log
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
+	@echo "synth: $(FLOW_BUILD)/synth.log"
+	@start=$$(date +%s); FLOW_RTL="$(FLOW_RTL)" yosys -c flow/synth.tcl > $(FLOW_BUILD)/synth.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/synth.log; exit 1; }; \
+	  echo "synth $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/times.txt
+	@grep -h -E "clock gates|registers on tck" $(FLOW_BUILD)/synth.log
+	@grep -h -E "cells$$|Chip area" $(FLOW_BUILD)/synth_cells.rpt
+
+$(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
+	@echo "$*: $(FLOW_BUILD)/$*.log"
+	@start=$$(date +%s); $(FLOW_ENV) $(FLOW_OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$*.log; exit 1; }; \
+	  echo "$* $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/times.txt
+	@grep -h -E "^  [a-z]|^[a-z_]+ [-0-9.]+$$" $(FLOW_BUILD)/$*.log || true
+
+# The placed design held to the floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(FLOW_ENV) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# A placed design with a cell in the keep-out and a turned macro must fail
+check-floorplan-bad: $(FLOW_BUILD)/place.odb
+	@if $(FLOW_ENV) FLOOR_CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	    $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	grep -q "in the keep-out" $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -q "is R90" $(FLOW_BUILD)/check_floorplan_bad.log
+	@echo "check_floorplan failed on the bad floorplan, as it must"
+
+FORCE:
