@@ -26,7 +26,7 @@ Data flow
 
 A frame message enters on the west pads. u_ingress samples the beats on
 ing_clk, decodes the message header, packs the frame data into 64-bit words and
-writes them to an 8-entry frame FIFO. Grant messages go to their own 4-entry
+writes them to an 8-entry frame FIFO. Grant messages go to their own 8-entry
 grant FIFO, so grants never queue behind frame data, which would hold up the
 segments that free the buffer. Both FIFOs are flops with Gray pointers and are read on clk_core.
 
@@ -57,7 +57,7 @@ forwarded from the same divider.
      - all
    * - u_ingress
      - pad capture registers, message decoder, 16-to-64 packer, frame FIFO
-       (8 entries) and grant FIFO (4 entries) in flops with Gray pointers
+       (8 entries) and grant FIFO (8 entries) in flops with Gray pointers
      - ing_clk, clk_core
    * - u_enqueue
      - frame and grant dispatch, cell allocation, tail context, link writes,
@@ -266,6 +266,21 @@ takes them from the update register instead of its own context read, which may
 have been issued before the write-back. When the segment stays inside its
 current cell and frame, that one cycle is the whole update.
 
+The head context is 64 bits wide, and head cell, offset, bytes left, sequence
+and bytes sent need 71. Bytes left (11 bits for each flow) therefore lives in
+flops beside the backlog array, and the context word holds bytes sent (32),
+sequence (13), head cell (10) and offset (5).
+
+The RTL keeps at most one grant between the prefetch register and cycle 3: the
+prefetch register is loaded again only after its grant has computed, and a
+grant waits in cycle 3 while the walk of the previous grant is running. Every
+context write therefore lands before the next grant's context read or is seen
+by it in the update register. The pipeline model found that a deeper pipeline,
+with grants waiting in cycles 2 and 3 at once, needs each waiting stage to
+watch every context write for its own flow, because a stale read can sit behind
+a walk for as long as the walk lasts. The RTL does not allow that overlap and
+needs no such watch.
+
 Chain walk
 ~~~~~~~~~~
 
@@ -283,8 +298,8 @@ has FIRST_FRAME 1 and POINTER 6. The new head is the second frame's first cell,
 reached by a hop from a2, and its bytes left (68) need that frame's length. For
 grant 10 the state is not in the context until the walk has ended.
 
-The cost for back-to-back 16-byte grants is an estimate until the pipeline
-model and the bench confirm it. A segment of 16 bytes occupies the egress for
+The cost for back-to-back 16-byte grants is estimated here and measured by the
+bench and the unit bench of the fragmenter, which see no idle beat. A segment of 16 bytes occupies the egress for
 16 cycles, so the next grant launches its header without a gap if it reaches
 its own cycle 3 by cycle 19 of the previous one. One frame crossing ends about
 cycle 12 (hop requested in cycle 4, link data in 7, word 0 read in 8, data in
@@ -352,7 +367,7 @@ Memories
      - 7.19 ns
    * - u_ctx_head
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - head cell, offset, bytes left, sequence, bytes sent
+     - head cell, offset, sequence, bytes sent (bytes left is kept in flops)
      - G2
      - 5.22 ns
    * - u_ctx_tail
@@ -438,8 +453,11 @@ cells and nets. Each mode has its own SDC:
   register through the test-mode clock muxes, and tck at 50 ns still clocks the
   TAP with its port budgets and crossing bounds. scan_en is left free, so shift
   and capture are both timed and both get hold repair.
-- ``bist``: as ``func``, with the SRAM BIST enables held at 1, so the March
-  controllers' paths into the BIST ports are timed at 102.4 MHz.
+- ``bist``: the same constraints as ``func``. The SRAM BIST enables come from
+  the March controllers' registers, so ``func`` already times every path into
+  the BIST ports at 102.4 MHz. A case analysis on those register outputs could
+  only take paths away, so none is set, and the mode is kept so that sign-off
+  reports it by name.
 
 Resets
 ------
@@ -833,6 +851,30 @@ model's description, kept with the model, states what it leaves out.
   flow continue where the previous segment ended and that the walk's end state
   arrives in time.
 
-Each counterexample that the models find becomes a bench case, and their
-findings and the decisions taken in writing them belong in this section. The
-models have not been run yet, so no result is recorded here.
+Both models finish without an error in under five minutes (message model
+5.3 million states in 119 s, pipeline model 11.2 million states in 105 s, on
+15 threads). To stay under five minutes they run at four cells, a grant queue
+of one and frames of one or three units, and the pipeline model does not
+check deadlock, because its inputs are always enabled and the liveness proof
+did not finish in time. The model descriptions list everything else they
+leave out.
+
+Four counterexamples were found while the models were written, and each is
+kept as a fault variant that ``make model`` must still catch:
+
+- A cell freed when the walk leaves it loses data whose read is still queued.
+  A cell is freed only after its last needed word has been read.
+- A cell freed when its last read returns, before the walk has read its link,
+  breaks the chain. In the RTL the walk requests a cell's link before it hands
+  the cell's last span to the reader, the reader's bank read takes four cycles
+  against the link read's three, and pushes are held while a link request
+  waits for its ack, so the link is always read first.
+- One update register as bypass is not enough when grants for two flows
+  overlap in cycles 2 and 3, and no fixed number of bypass registers is enough
+  when a grant can wait behind a walk. The RTL keeps one grant in cycles 1 to 3
+  (see Context update and bypass).
+
+The bench cases for these are test=full_load and test=xoff (cells reused soon
+after they are freed, with a nearly empty free list) and test=chains
+(back-to-back grants on one flow and on several flows across cell and frame
+boundaries).
