@@ -24,7 +24,7 @@ latency:
 ci: ci-function ci-flow
 
 ci-function: lock
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) latency
 
 ci-flow:
