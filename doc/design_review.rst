@@ -4,8 +4,9 @@ Skagit-QM design review
 The plan was reviewed before any design work, by working concrete cases through
 it step by step and recomputing its budgets. Only faults that a failing case
 shows were recorded. Each one led to a change in the plan, listed here with the
-bench run or sign-off run that covers it. Whether those runs pass is recorded
-in the run records, not here.
+bench run or sign-off run that covers it and what that run shows now. Bench
+runs are those of sign-off's bench check on the RTL, where every run passes.
+Timing and layout checks wait for the routed database.
 
 Plan review
 -----------
@@ -31,7 +32,7 @@ Plan review
        arrives without room is dropped whole and counted. ing_xoff rises below
        200 unreserved cells. Grants are always taken, and one that finds the
        grant queue full is dropped, counted and raises irq_n.
-     - test=xoff
+     - test=xoff, passes at RTL
    * - R2
      - high
      - The context update came from the context alone. Flow 3 holds two
@@ -43,7 +44,7 @@ Plan review
        its cell and frame. Otherwise the chain walk supplies the new head cell
        and frame length, and the next grant on that flow waits for the walk's
        end state and takes it through the same bypass.
-     - test=chains, and the pipeline model
+     - test=chains, passes at RTL; the pipeline model finds no error
    * - R3
      - high
      - Nothing gave the fragmenter a flow's first cell. After reset the first
@@ -52,7 +53,7 @@ Plan review
      - After reset flow f owns cell f as head and tail, and the allocation
        counter starts at NUM_FLOWS. An invalid context reads as cell f, offset
        0 and bytes left 0.
-     - test=chains
+     - test=chains, passes at RTL
    * - R4
      - high
      - TDO at 40% of TCK into 8 pF. Half a period less the budget and
@@ -62,7 +63,8 @@ Plan review
      - TDO is specified into 3 pF, the next device of a JTAG chain, so the pad
        takes about 3.0 ns. The TDO register sits at its pad, clocked straight
        from the tck pad, and is listed under ``[[timing.offset]]``.
-     - sign-off timing in func, scan and bist
+     - sign-off timing in func, scan and bist, not run yet (tdo has +0.88 ns
+       at placement with ideal clocks)
    * - R5
      - medium
      - The latency was counted from the prefetch register, which an
@@ -73,7 +75,8 @@ Plan review
        empty queue and an empty prefetch register is loaded into the prefetch
        register at the same edge. The first header beat leaves at cycle 6, or
        7 at the other divider phase.
-     - test=latency
+     - test=latency, passes at RTL with 7 cycles; tests/latency sees the
+       write at the fifth edge and 6 or 7 cycles
    * - R6
      - medium
      - ing_xoff came from clk_core, which left reset before the ingress domain.
@@ -83,7 +86,7 @@ Plan review
        same.
      - ing_xoff stays high until the core has seen the ingress domain out of
        reset, through a synchroniser.
-     - test=resets
+     - test=resets, passes at RTL
    * - R7
      - medium
      - A frame cut off by the ingress reset just before its last word had
@@ -92,7 +95,8 @@ Plan review
        the shared cells.
      - The enqueue walks an aborted frame's cells and returns them through the
        free list's arbitrated push port.
-     - test=resets, and test=errors for 40 aborts at the last word
+     - test=resets, and test=errors for 40 aborts at the last word, both
+       pass at RTL
    * - R8
      - medium
      - A March run leaves the memories at zero while the free list pointers,
@@ -102,7 +106,7 @@ Plan review
      - A run is allowed only while the datapath is disabled and drained, and
        the datapath restarts empty. A run begins only on a rising edge of
        START as seen in the core (case 4 below).
-     - test=bist
+     - test=bist, passes at RTL
    * - R9
      - medium
      - The scan SDC defined only clk_core, which left the TAP registers
@@ -110,7 +114,8 @@ Plan review
        fail in scan mode.
      - tck is defined at 50 ns in scan mode too, with the TAP budgets and the
        crossing bounds.
-     - sign-off timing in scan
+     - sign-off timing in scan, not run yet; the early check of the scan SDC
+       passes on the placed database
    * - R10
      - low
      - Egress hold at the fast corner. The output pad falls 0.33 ns faster
@@ -118,7 +123,8 @@ Plan review
        arrives early at its pin, and hold misses by about 0.3 ns.
      - Each egress data bit gets about 0.6 ns more delay than eg_clk, as delay
        cells placed by the flow's script. Setup keeps about 8 ns of slack.
-     - sign-off timing in func and bist, fast corner
+     - sign-off timing in func and bist, fast corner, not run yet (the delay
+       cells come with hold repair after the clock tree)
    * - R11
      - low
      - The 14 north pads (1,120 um) do not fit in the west half of the
@@ -126,7 +132,7 @@ Plan review
      - The ten signal pads take the west half, and the four supply pads follow
        east of them, all west of the keep-out, with fillers between abutting
        supply pads.
-     - floorplan check
+     - floorplan check, passes on the placed database
 
 The review found these sound: 73 pads with six VDD and six VSS core pads,
 1.41 mm2 of macros and the die and core size from 53% utilization, the macro
@@ -156,30 +162,31 @@ A second reading of the revised plan found five more cases.
        read its data.
      - Fixed: a cell is freed only after its last data word has been read
        for the egress.
-     - test=xoff, test=full_load
+     - test=xoff, test=full_load, pass at RTL; a fault variant of the
+       message model shows the old rule losing data
    * - 2
      - Frames and grants travel in separate FIFOs, so a grant sent right
        after a frame for the same flow could reach the fragmenter before that
        frame was committed, and send fill instead of the frame.
      - Fixed: each grant carries the count of frames begun before it, and
        waits until that many have been resolved.
-     - test=order
+     - test=order, passes at RTL
    * - 3
      - The PHY could not tell where a short or odd-length segment ends.
      - Settled: every segment is exactly G bytes including the 8-byte header,
        with 0x00 fill after the backlog and DATA_BYTES in the header. An odd
        G pads the last beat.
-     - test=errors
+     - test=errors, passes at RTL
    * - 4
      - With START sent through a toggle synchroniser, trst_n after a memory
        test cleared the start bit, which the core saw as a toggle and started
        another run.
      - Fixed: START is a level, and a run begins only on its synchronised
        rising edge. The core-side synchroniser and edge register reset to 1.
-     - test=bist
+     - test=bist, passes at RTL
    * - 5
      - Grants sent while the ingress domain was still in reset were lost
        without any sign to the host.
      - Settled: STATUS.INGRESS_READY, and after a reset the host sends no
        message until ing_xoff has been low or INGRESS_READY reads 1.
-     - test=order, test=resets
+     - test=order, test=resets, pass at RTL

@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are
+setup at the slow corner in ``func``, hold is the worst hold slack at the same
+corner, and area is standard-cell area without fill. Placed figures use ideal
+clocks and placement parasitics, so they are estimates until the clock tree
+and extraction. A record of each deciding run is in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 9 9 8 8 9 8 11 14
+
+   * - run
+     - RTL
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - place-1
+     - top, wrappers and empty units
+     - place
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trial-placement
+   * - place-2
+     - first full RTL (28,487 cells)
+     - place
+     - +0.177
+     - 0
+     - -0.80
+     - n/a
+     - n/a
+     - 35,078 cells
+     - trial-placement
+   * - place-3
+     - 28,142 cells
+     - place
+     - +0.676
+     - 0
+     - -0.80
+     - n/a
+     - n/a
+     - 34,770 cells
+     - trial-placement
+   * - place-4
+     - 28,269 cells, ABC without the period
+     - place
+     - +0.838
+     - 0
+     - -0.80
+     - n/a
+     - n/a
+     - 34,839 cells
+     - trial-placement
+   * - place-5
+     - 27,781 cells, ABC with the period
+     - place
+     - +0.638
+     - 0
+     - -0.80
+     - n/a
+     - n/a
+     - 549,299
+     - trial-placement
