@@ -11,6 +11,7 @@ all: place
 include tb/bench.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 lock:
 	signoff lock
