@@ -135,7 +135,9 @@ module skagit_banks
       if (!rst_n) begin
         bank_men_q[b] <= 1'b0;
       end else begin
-        bank_men_q[b] <= bank_read_now[b] | bank_write_now[b];
+        if ((bank_read_now[b] | bank_write_now[b]) != bank_men_q[b]) begin
+          bank_men_q[b] <= bank_read_now[b] | bank_write_now[b];
+        end
       end
     end
 
@@ -159,7 +161,7 @@ module skagit_banks
     // Writes to one bank come at most every fourth cycle, so the buffer has
     // drained by then unless the bank was read in every cycle between
     always_ff @(posedge clk) begin
-      if (write_hit[b]) begin
+      if (rst_n && write_hit[b]) begin
         assert (!buffer_valid[b])
           else $error("bank %0d write met a full write buffer", b);
       end
@@ -261,10 +263,18 @@ module skagit_banks
       link_read_2 <= 3'b000;
       link_read_valid <= 3'b000;
     end else begin
-      link_men_q <= link_access;
-      link_read_1 <= link_read_ack;
-      link_read_2 <= link_read_1;
-      link_read_valid <= link_read_2;
+      if (link_access != link_men_q) begin
+        link_men_q <= link_access;
+      end
+      if (link_read_ack != link_read_1) begin
+        link_read_1 <= link_read_ack;
+      end
+      if (link_read_1 != link_read_2) begin
+        link_read_2 <= link_read_1;
+      end
+      if (link_read_2 != link_read_valid) begin
+        link_read_valid <= link_read_2;
+      end
     end
   end
 
@@ -367,13 +377,21 @@ module skagit_banks
       end else if (push_any) begin
         list_count <= list_count + 1'b1;
       end
-      refill_1 <= refill_read;
-      refill_2 <= refill_1;
-      refill_3 <= refill_2;
+      if (refill_read != refill_1) begin
+        refill_1 <= refill_read;
+      end
+      if (refill_1 != refill_2) begin
+        refill_2 <= refill_1;
+      end
+      if (refill_2 != refill_3) begin
+        refill_3 <= refill_2;
+      end
       if (refill_fresh | refill_3 | alloc_take) begin
         alloc_valid <= refill_fresh | refill_3;
       end
-      free_men_q <= refill_read | push_any;
+      if ((refill_read | push_any) != free_men_q) begin
+        free_men_q <= refill_read | push_any;
+      end
       if (alloc_take | push_any) begin
         free_cells <= free_cells - FREE_BITS'(alloc_take) + FREE_BITS'(free_push_ack[0]) + FREE_BITS'(free_push_ack[1]);
       end

@@ -329,7 +329,9 @@ module skagit_enqueue
     if (!rst_n) begin
       bank_write_valid <= 1'b0;
     end else begin
-      bank_write_valid <= word_store;
+      if (word_store != bank_write_valid) begin
+        bank_write_valid <= word_store;
+      end
     end
   end
 
@@ -384,7 +386,9 @@ module skagit_enqueue
       if (frame_done | link_write_ack) begin
         commit_link_wait <= frame_done;
       end
-      commit_valid <= commit_fire;
+      if (commit_fire != commit_valid) begin
+        commit_valid <= commit_fire;
+      end
     end
   end
 
@@ -410,8 +414,12 @@ module skagit_enqueue
       end else if (release_now) begin
         reserved <= reserved - 11'(cells_left);
       end
-      unreserved_q <= free_cells - reserved;
-      ing_xoff <= ~enable | ~ingress_ready | (unreserved_q < 11'(XOFF_CELLS));
+      if ((free_cells - reserved) != unreserved_q) begin
+        unreserved_q <= free_cells - reserved;
+      end
+      if ((~enable | ~ingress_ready | (unreserved_q < 11'(XOFF_CELLS))) != ing_xoff) begin
+        ing_xoff <= ~enable | ~ingress_ready | (unreserved_q < 11'(XOFF_CELLS));
+      end
     end
   end
 
@@ -436,7 +444,9 @@ module skagit_enqueue
       ctx_men_q <= 1'b0;
       flow_valid <= '0;
     end else begin
-      ctx_men_q <= ctx_access;
+      if (ctx_access != ctx_men_q) begin
+        ctx_men_q <= ctx_access;
+      end
       if (clear) begin
         flow_valid <= '0;
       end else if (frame_done) begin
@@ -471,9 +481,15 @@ module skagit_enqueue
       if (flow_select_strobe | snapshot_zero | snapshot_read) begin
         snapshot_pending <= flow_select_strobe;
       end
-      snapshot_1 <= snapshot_read;
-      snapshot_2 <= snapshot_1;
-      snapshot_3 <= snapshot_2;
+      if (snapshot_read != snapshot_1) begin
+        snapshot_1 <= snapshot_read;
+      end
+      if (snapshot_1 != snapshot_2) begin
+        snapshot_2 <= snapshot_1;
+      end
+      if (snapshot_2 != snapshot_3) begin
+        snapshot_3 <= snapshot_2;
+      end
     end
   end
 
@@ -601,7 +617,9 @@ module skagit_enqueue
     if (!rst_n) begin
       gq_push <= 1'b0;
     end else begin
-      gq_push <= grant_pop & grant_ok;
+      if ((grant_pop & grant_ok) != gq_push) begin
+        gq_push <= grant_pop & grant_ok;
+      end
     end
   end
 
@@ -623,11 +641,21 @@ module skagit_enqueue
       event_grant_invalid <= 1'b0;
     end else begin
       event_frame_in <= commit_fire;
-      event_drop_room <= tag_take & ~tag_bad & ~tag_off & tag_room;
-      event_drop_length <= (tag_take & tag_bad) | word_drop;
-      event_drop_off <= tag_take & ~tag_bad & tag_off;
-      event_abort <= (tag_take & ~tag_bad & ~tag_off & tag_cut) | abort_now;
-      event_grant_invalid <= grant_pop & ~grant_ok;
+      if ((tag_take & ~tag_bad & ~tag_off & tag_room) != event_drop_room) begin
+        event_drop_room <= tag_take & ~tag_bad & ~tag_off & tag_room;
+      end
+      if (((tag_take & tag_bad) | word_drop) != event_drop_length) begin
+        event_drop_length <= (tag_take & tag_bad) | word_drop;
+      end
+      if ((tag_take & ~tag_bad & tag_off) != event_drop_off) begin
+        event_drop_off <= tag_take & ~tag_bad & tag_off;
+      end
+      if (((tag_take & ~tag_bad & ~tag_off & tag_cut) | abort_now) != event_abort) begin
+        event_abort <= (tag_take & ~tag_bad & ~tag_off & tag_cut) | abort_now;
+      end
+      if ((grant_pop & ~grant_ok) != event_grant_invalid) begin
+        event_grant_invalid <= grant_pop & ~grant_ok;
+      end
     end
   end
 

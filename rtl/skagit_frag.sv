@@ -347,7 +347,9 @@ module skagit_frag
   assign segment_sum = segment_read + segment_delta;
 
   always_ff @(posedge clk) begin
-    commit_read_flow <= commit_valid ? commit_flow : flow_select;
+    if ((commit_valid ? commit_flow : flow_select) != commit_read_flow) begin
+      commit_read_flow <= commit_valid ? commit_flow : flow_select;
+    end
     if (~commit_q) begin
       flow_backlog <= commit_read;
     end

@@ -43,8 +43,12 @@ module skagit_ingress
       beat_valid <= 1'b0;
       beat_sof <= 1'b0;
     end else begin
-      beat_valid <= ing_valid;
-      beat_sof <= ing_sof;
+      if (ing_valid != beat_valid) begin
+        beat_valid <= ing_valid;
+      end
+      if (ing_sof != beat_sof) begin
+        beat_sof <= ing_sof;
+      end
     end
   end
 

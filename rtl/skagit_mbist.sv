@@ -46,7 +46,9 @@ module skagit_mbist
     if (!rst_n) begin
       start_q <= 1'b1;
     end else begin
-      start_q <= start_sync;
+      if (start_sync != start_q) begin
+        start_q <= start_sync;
+      end
     end
   end
 

@@ -104,7 +104,9 @@ module skagit_spi
     if (!rst_n) begin
       sclk_q <= 1'b0;
     end else begin
-      sclk_q <= sclk_sync;
+      if (sclk_sync != sclk_q) begin
+        sclk_q <= sclk_sync;
+      end
     end
   end
 
@@ -146,8 +148,12 @@ module skagit_spi
       address_ready <= 1'b0;
       last_bit <= 1'b0;
     end else begin
-      address_ready <= sclk_rise && bit_count == 5'd7;
-      last_bit <= sclk_rise && bit_count == 5'd23;
+      if ((sclk_rise && bit_count == 5'd7) != address_ready) begin
+        address_ready <= sclk_rise && bit_count == 5'd7;
+      end
+      if ((sclk_rise && bit_count == 5'd23) != last_bit) begin
+        last_bit <= sclk_rise && bit_count == 5'd23;
+      end
     end
   end
 
@@ -214,7 +220,9 @@ module skagit_spi
     if (!rst_n) begin
       flow_select_strobe <= 1'b0;
     end else begin
-      flow_select_strobe <= write && write_address == ADDR_FLOW_SELECT;
+      if ((write && write_address == ADDR_FLOW_SELECT) != flow_select_strobe) begin
+        flow_select_strobe <= write && write_address == ADDR_FLOW_SELECT;
+      end
     end
   end
 
@@ -274,7 +282,9 @@ module skagit_spi
     if (!rst_n) begin
       irq_n <= 1'b1;
     end else begin
-      irq_n <= ~|(irq_status & irq_enable);
+      if ((~|(irq_status & irq_enable)) != irq_n) begin
+        irq_n <= ~|(irq_status & irq_enable);
+      end
     end
   end
 

@@ -34,7 +34,9 @@ module skagit_sram_1p #(
 
   // Capture only after a read
   always_ff @(posedge clk) begin
-    read_q <= (macro_men & ren & ~bist.en) | (macro_bist_men & bist.ren & bist.en);
+    if (((macro_men & ren & ~bist.en) | (macro_bist_men & bist.ren & bist.en)) != read_q) begin
+      read_q <= (macro_men & ren & ~bist.en) | (macro_bist_men & bist.ren & bist.en);
+    end
   end
 
   always_ff @(posedge clk) begin

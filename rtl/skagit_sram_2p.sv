@@ -31,7 +31,9 @@ module skagit_sram_2p (
   assign macro_b_bist_men = bist.men & bist.ren & ~test_mode;
 
   always_ff @(posedge clk) begin
-    read_q <= (macro_b_men & ~bist.en) | (macro_b_bist_men & bist.en);
+    if (((macro_b_men & ~bist.en) | (macro_b_bist_men & bist.en)) != read_q) begin
+      read_q <= (macro_b_men & ~bist.en) | (macro_b_bist_men & bist.en);
+    end
   end
 
   always_ff @(posedge clk) begin
