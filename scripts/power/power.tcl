@@ -12,6 +12,10 @@ if {$env(POWER_SPEF_FILE) ne ""} {
   read_spef $env(POWER_SPEF_FILE)
 }
 
+foreach clock $env(POWER_STOPPED_CLOCKS) {
+  delete_clock [get_clocks $clock]
+}
+
 read_vcd -scope power_top/tb/dut $env(POWER_VCD)
 report_activity_annotation
 

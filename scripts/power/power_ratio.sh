@@ -128,8 +128,42 @@ vcd_of() {
     echo "$work/$1.vcd"
   fi
 }
+# STA takes a clock pin's activity from the SDC's period, not from the VCD,
+# so a clock that the run leaves stopped (TCK while no tester is attached)
+# would be charged at full rate. Clock ports that do not toggle in the window
+# are named to power.tcl, which deletes their clocks before reading the VCD.
+stopped_clocks() {
+  python3 - "$1" <<'CLOCKS'
+import sys
+ports = ("clk_core", "ing_clk", "tck")
+codes, toggles, scope, body = {}, {}, [], False
+with open(sys.argv[1]) as vcd:
+    for line in vcd:
+        words = line.split()
+        if not words:
+            continue
+        if not body:
+            if words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var" and scope and scope[-1] == "dut" and words[4] in ports:
+                codes[words[3]] = words[4]
+            elif words[0] == "$enddefinitions":
+                body = True
+            continue
+        if line[0] in "01xz" and line[1:].strip() in codes:
+            name = codes[line[1:].strip()]
+            toggles[name] = toggles.get(name, 0) + 1
+if len(codes) != len(ports):
+    sys.exit("clock ports missing from the VCD")
+print(" ".join(port for port in ports if toggles.get(port, 0) <= 2))
+CLOCKS
+}
 for run in "${runs[@]}"; do
-  POWER_NETLIST_FILE=$netlist POWER_SPEF_FILE=$spef POWER_VCD=$(vcd_of $run) \
+  stopped=$(stopped_clocks "$(vcd_of $run)") || fail "no clock ports in the VCD of $run"
+  echo "$run: clocks stopped in the window: ${stopped:-none}"
+  POWER_NETLIST_FILE=$netlist POWER_SPEF_FILE=$spef POWER_VCD=$(vcd_of $run) POWER_STOPPED_CLOCKS="$stopped" \
     timeout 900 sta -no_init -exit -threads 1 scripts/power/power.tcl > "$work/$run.sta.log" 2>&1 &
 done
 wait
