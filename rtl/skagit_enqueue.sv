@@ -105,9 +105,12 @@ module skagit_enqueue
   // Frame registers behind a coarse gate
   logic clk_frame;
 
+  // The frame registers load only with an entry at the FIFO head, or in the
+  // states that read the context or end an abort, so a frame that arrives
+  // slowly leaves this clock stopped between its words
   skagit_cg u_cg_frame (
     .clk(clk),
-    .enable(frame_valid | (state != FRAME_IDLE)),
+    .enable(frame_valid | ((state != FRAME_IDLE) & (state != FRAME_STORE))),
     .scan_en(scan_en),
     .gclk(clk_frame)
   );
