@@ -38,9 +38,9 @@ parasitics, so it is an estimate.
 | grant to segment header | at most 9 cycles | 7 | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7 | closed at RTL |
 | back-to-back 16-byte grants | no idle egress beat | 0 | `bench_egress_idle_beats` | closed at RTL |
 | line-rate burst that fits | ing_xoff never high | 0 cycles | `bench_ingress_xoff_cycles` | closed at RTL |
-| flops behind clock gates | at least 92% | 96.3% (count of the synthesized netlist, not yet a project check) | synthesis | open: no own check yet |
+| flops behind clock gates | at least 92% | 97.34% of 6,131 flops | `make gate-coverage` on the synthesized netlist, commit 9ddfa7a | open: final netlist not checked |
 | no SRAM enabled while idle | none | wrapper assertions never fired in 12 runs | bench | closed at RTL |
-| idle and 25% load power | at most 15% and 40% of full load | not measured | | open |
+| idle and 25% load power | at most 15% and 40% of full load | idle 13.5%, quarter load 37.7% (estimate: synthesized netlist, no clock tree or parasitics) | `make power-ratio`, commit 9ddfa7a; runs/power-gating.rst | open: final netlist not measured |
 | static IR drop | at most 1.6% at full-load power | not measured | | open |
 | size | about 30,000 instances | 27,781 synthesized cells; 34,470 placed, of which 5,347 are tie cells | place-5 | open: tie cells to share |
 | die | 1.4 tall to wide, 53% start | 2246 x 3144 um, core 1526 x 2419 um, 54.5% placed | floorplan check | closed at placement |
