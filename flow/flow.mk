@@ -1,4 +1,5 @@
-# Skagit-QM implementation flow: synthesis, floorplan, power grid, placement
+# Skagit-QM implementation flow: synthesis, floorplan, power grid, placement,
+# channel relief, scan, clock tree, hold repair, routing, ECO and finishing
 #
 # Each stage restarts from the previous stage's checkpoint under build/flow.
 # A stage is redone when the content of its inputs changes: its stamp file
@@ -11,12 +12,21 @@ FLOW_ENV := THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen
 FLOW_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SDC := flow/func.sdc flow/scan.sdc flow/bist.sdc flow/clocks.tcl
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan pdn place spread dft cts hold scan_hold route finish eco check-floorplan check-floorplan-bad \
+  check-scan-chains-bad scan-shift scan-shift-bad FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
+spread: $(FLOW_BUILD)/spread.odb
+dft: $(FLOW_BUILD)/dft.odb
+cts: $(FLOW_BUILD)/cts.odb
+hold: $(FLOW_BUILD)/hold.odb
+scan_hold: $(FLOW_BUILD)/scan_hold.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/finish.odb
+eco: $(FLOW_BUILD)/eco.odb
 
 # $(1): the stamp, $(2): the input files
 define flow_stamp
@@ -36,6 +46,30 @@ $(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/pdn.odb FORCE
 	$(call flow_stamp,$@,$< flow/place.tcl flow/common.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/spread.stamp: $(FLOW_BUILD)/place.odb FORCE
+	$(call flow_stamp,$@,$< flow/spread.tcl flow/common.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/dft.stamp: $(FLOW_BUILD)/spread.odb FORCE
+	$(call flow_stamp,$@,$< flow/dft.tcl flow/common.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/dft.odb FORCE
+	$(call flow_stamp,$@,$< flow/cts.tcl flow/common.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/hold.stamp: $(FLOW_BUILD)/cts.odb FORCE
+	$(call flow_stamp,$@,$< flow/hold.tcl flow/common.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/scan_hold.stamp: $(FLOW_BUILD)/hold.odb FORCE
+	$(call flow_stamp,$@,$< flow/scan_hold.tcl flow/common.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/scan_hold.odb FORCE
+	$(call flow_stamp,$@,$< flow/route.tcl flow/common.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/eco.odb FORCE
+	$(call flow_stamp,$@,$< flow/finish.tcl flow/stream.py flow/fill_activ.py flow/common.tcl)
+
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb FORCE
+	$(call flow_stamp,$@,$< flow/eco.tcl flow/common.tcl $(FLOW_SDC))
 
 # Logs stay in build/flow; a failing stage prints the end of its log
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
@@ -66,5 +100,27 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	grep -q "in the keep-out" $(FLOW_BUILD)/check_floorplan_bad.log
 	grep -q "is R90" $(FLOW_BUILD)/check_floorplan_bad.log
 	@echo "check_floorplan failed on the bad floorplan, as it must"
+
+# A scan database with one SCD pin cut in chain 2 must fail the chain check
+check-scan-chains-bad: $(FLOW_BUILD)/dft.odb
+	@if $(FLOW_ENV) FLOOR_CHECK_SCAN_CASE=tests/cases/scan_chain_bad.tcl \
+	    $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_scan_chains_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/check_scan_chains_bad.log; echo "check_floorplan passed a cut scan chain"; exit 1; \
+	fi
+	grep -q "^FAIL scan chain 2 " $(FLOW_BUILD)/check_scan_chains_bad.log
+	@echo "check_floorplan failed on the cut scan chain, as it must"
+
+# Scan shift through every chain of the final netlist
+scan-shift: $(FLOW_BUILD)/finish.odb
+	scripts/scan_shift.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+
+# The same with one flop's scan input cut must fail
+scan-shift-bad: $(FLOW_BUILD)/finish.odb
+	@if SCAN_SHIFT_CUT=1 scripts/scan_shift.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt \
+	    > $(FLOW_BUILD)/scan_shift_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/scan_shift_bad.log; echo "scan_shift passed a cut chain"; exit 1; \
+	fi
+	grep -q "^SCAN SHIFT FAIL" $(FLOW_BUILD)/scan_shift_bad.log
+	@echo "scan_shift failed on the cut chain, as it must"
 
 FORCE:

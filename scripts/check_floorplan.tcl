@@ -328,41 +328,83 @@ foreach net [$block getNets] {
 }
 judge [expr {$high == 0}] "signal wires" "$high signal shapes above Metal5"
 
-# Scan: four chains from ing_data[3:0] to eg_data[3:0], once inserted
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    lappend scan_flops $inst
+# The next scan flop on a chain net, through buffers and delay cells that
+# timing repair may have put in front of its SCD pin
+proc scan_successor {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth >= 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set next [scan_successor [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches_scan_output {net chain {depth 0}} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "u_pads.u_scan_out$chain" && [[$iterm getMTerm] getName] eq "A"} {
+      return 1
+    }
+    if {$depth < 8 && [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] &&
+        [reaches_scan_output [[$inst findITerm X] getNet] $chain [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Scan: four chains from ing_data[3:0] to eg_data[3:0], judged on the
+# latest database that has them (scan insertion comes after placement)
+set scan_path ""
+foreach stage {final eco route scan_hold hold cts dft} {
+  if {[file exists $flow_build/$stage.odb]} {
+    set scan_path $flow_build/$stage.odb
+    break
   }
 }
-if {![llength $scan_flops]} {
-  puts [format "%-4s %-22s %s" "--" "scan chains" "no scan flops in this database yet, so no chain is judged"]
+if {$scan_path eq ""} {
+  puts [format "%-4s %-22s %s" "--" "scan chains" "no database after scan insertion yet, so no chain is judged"]
 } else {
+  set scan_db [odb::dbDatabase_create]
+  odb::read_db $scan_db $scan_path
+  set scan_block [[$scan_db getChip] getBlock]
+  if {[info exists ::env(FLOOR_CHECK_SCAN_CASE)]} {
+    source $::env(FLOOR_CHECK_SCAN_CASE)
+  }
+  set scan_flops {}
+  foreach inst [$scan_block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend scan_flops $inst
+    }
+  }
   set lengths {}
   set visited 0
   for {set chain 0} {$chain < 4} {incr chain} {
-    set net [[[pad_for west "ing_data\[$chain\]"] findITerm p2c] getNet]
+    set pad [$scan_block findInst "u_pads.u_pad_ing_data_$chain"]
+    set net [[$pad findITerm p2c] getNet]
     set length 0
     while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          set next [$iterm getInst]
-        }
-      }
+      set next [scan_successor $net]
       if {$next eq "" || $length > [llength $scan_flops]} break
       incr length
       set net [[$next findITerm Q] getNet]
     }
     lappend lengths $length
     incr visited $length
-    set ends_at_output 0
-    foreach iterm [$net getITerms] {
-      if {[string match "*u_scan_out$chain" [[$iterm getInst] getName]]} {
-        set ends_at_output 1
-      }
-    }
-    judge $ends_at_output "scan chain $chain" "ing_data\[$chain\] through $length flops to [expr {$ends_at_output ? "u_scan_out$chain" : "no scan output"}]"
+    set ends_at_output [reaches_scan_output $net $chain]
+    judge $ends_at_output "scan chain $chain" "ing_data\[$chain\] through $length flops to [expr {$ends_at_output ? "u_scan_out$chain" : "no scan output"}] in [file tail $scan_path]"
   }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   judge [expr {$visited == [llength $scan_flops] && $spread <= 1}] "scan chains" \

@@ -44,3 +44,19 @@ sdc = ["flow/scan.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["flow/bist.sdc"]
+
+# Scan is stitched after placement: the functional comparison holds the
+# shift enable low. The chains enter on ing_data[3:0] and leave on
+# eg_data[3:0] through the test-mode multiplexers.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["ing_data[0]", "ing_data[1]", "ing_data[2]", "ing_data[3]", "eg_data[0]", "eg_data[1]", "eg_data[2]", "eg_data[3]"]
+stage = "layout"
+reason = "scan flops and four chains are inserted on the placed database; u_scan_out0 to u_scan_out3 are tied low in RTL and driven by the chain ends after insertion"
+
+# TDO changes on the falling edge of TCK and leaves half a cycle for the pad
+# and the next device, so its register is clocked straight from the tck pad
+# ahead of the rest of the TCK tree.
+[[timing.offset]]
+name = ["core_tdo$_DFF_NN0_"]
+reason = "the TDO register sits beside its pad on its own clock branch from the tck pad, ahead of the TCK tree, to meet the 40% TDO budget in half a TCK cycle"

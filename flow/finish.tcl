@@ -1,0 +1,75 @@
+# Skagit-QM finishing: final database, DEF, netlist and picture, and the GDS with seal ring and fill
+source flow/common.tcl
+set_thread_count [flow_threads]
+
+flow_read_views slow
+read_db $flow_build/eco.odb
+set block [ord::get_db_block]
+flow_check_supplies
+
+# The ports sit on the bond pads, whose pin runs from Metal2 to TopMetal2.
+# Signals end at Metal5, so each signal port's shape moves to the pad's
+# Metal5. The supply ports stay on the top metal, where the pads feed the grid.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $metal5 {*}$rect
+    }
+  }
+}
+
+write_db $flow_build/final.odb
+write_def $flow_build/final.def
+write_verilog $flow_build/final.v
+
+# Picture of the routed design
+set picture {
+  gui::fit
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -width 1400 build/flow/final.png
+}
+gui::show $picture false
+
+# GDS from the final DEF, with the kit's layouts for cells, pads and SRAMs
+set gds_files [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_io/gds/sg13g2_io.gds \
+  $platform/gds/bondpad_70x70.gds]
+set lef_files [list $tech_lef $cell_lef $pad_lef $bondpad_lef]
+foreach macro $macros {
+  lappend gds_files $kit/sg13g2_sram/gds/$macro.gds
+  lappend lef_files $kit/sg13g2_sram/lef/$macro.lef
+}
+set merged $flow_build/finish_merged.gds
+exec $::env(PYTHON_EXE) flow/stream.py --def $flow_build/final.def --top [$block getName] \
+  --tech $platform/sg13g2.lyt --map $platform/sg13g2.map --lef {*}$lef_files --gds {*}$gds_files \
+  --out $merged >@ stdout 2>@ stderr
+
+# Seal ring around the whole die, in the design's top cell. The kit's script
+# hands its width to the cell's vertical size, so the die's height goes in
+# as the width.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set klayout_env [list env PDK=ihp-sg13g2 KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout]
+set scripts $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+set sealed $flow_build/finish_sealed.gds
+exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/sealring.py \
+  -rd width=[expr {[$die dy] / double($dbu)}] -rd height=[expr {[$die dx] / double($dbu)}] \
+  -rd input=$merged -rd output=$sealed >@ stdout 2>@ stderr
+
+# Metal fill from the kit's script. Its Activ and GatPoly step does not end
+# in reasonable time on a die this size, so those layers get our own fill.
+set metal_filled $flow_build/finish_metal_fill.gds
+exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/filler.py -rd no_activ \
+  -rd output_file=$metal_filled $sealed >@ stdout 2>@ stderr
+exec $::env(PYTHON_EXE) flow/fill_activ.py --top [$block getName] --in $metal_filled \
+  --out $flow_build/final.gds >@ stdout 2>@ stderr
+
+if {![file exists $flow_build/final.gds]} {
+  flow_fail "no $flow_build/final.gds"
+}
+write_db $flow_build/finish.odb

@@ -1,0 +1,155 @@
+# Skagit-QM routing: SRAM antenna cells, global route, antenna repair, fill cells, detailed route
+source flow/common.tcl
+set_thread_count [flow_threads]
+
+# Setup at the slow corner alone; hold was repaired at the fast corner in
+# its own stage and is checked again after routing
+flow_read_views slow
+read_db $flow_build/scan_hold.odb
+set ::clock_tree_built 1
+flow_read_sdc flow/func.sdc
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+source $platform/setRC.tcl
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+set_dont_use [concat $dont_use_cells sg13g2_IOPad*]
+
+# The SRAM abstracts have no antenna values, so the checker cannot see a long
+# wire into a macro input, nor one from a macro output to a gate. A diode goes
+# beside each macro input and beside each gate that a macro drives.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  set name "sram_diode_$::diodes"
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diodes
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      # Macro pins sit on the bottom edge: the diode goes in the channel below
+      set pin [$iterm getBBox]
+      add_diode $net [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$pin yMin] - round(5.0 * $dbu)}]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        add_diode $net {*}[[$load getInst] getLocation]
+      }
+    }
+  }
+}
+puts "antenna diodes at the SRAMs: $diodes"
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  flow_fail "check_placement: $message"
+}
+
+# Tracks on the cells' grid come from the floorplan. The macro column leaves
+# vertical routes only in the strips beside it and in the gap beside the link
+# RAM, so capacity is reserved lightly: with 0.65 on Metal2, 0.5 on Metal3 and
+# 0.15 above, ten congestion iterations left an overflow of 12,049; with the
+# values below, 2,088 (same placement).
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
+
+# The router stops with GRT-0116 while any overflow is left; the database
+# is then kept for the congestion map.
+if {[catch {global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $flow_build/route_congestion.rpt} message]} {
+  write_db $flow_build/route_overflow.odb
+  flow_fail "global route: $message"
+}
+set overflow 0
+
+estimate_parasitics -global_routing
+puts [format "global route: setup %.3f ns, hold %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Wire delay now known: repair what the global route shows, then route the
+# changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Hold at the slow corner: the branches' latencies grow with the corner, so
+# a few skew-bound paths miss here and not at the fast corner
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_build/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+set grt_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set grt_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "global route after repair: setup %.3f ns, hold %.3f ns" $grt_setup $grt_hold]
+# The global route's estimate reads about 0.6 ns worse than extraction does
+# on this kit, so detailed routing starts from up to 0.7 ns short.
+if {$grt_setup < -0.7} {
+  write_db $flow_build/route_timing.odb
+  flow_fail "setup misses by more than 0.7 ns at global route"
+}
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_connect
+if {[catch {check_placement} message]} {
+  flow_fail "check_placement after antenna repair: $message"
+}
+
+# Fill cells only: decap cells break M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+write_db $flow_build/route_grt.odb
+
+detailed_route \
+  -output_drc $flow_build/route_drc.rpt \
+  -droute_end_iter 64 \
+  -save_guide_updates \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+
+set antenna_violations [check_antennas -report_file $flow_build/route_antenna.rpt]
+if {$antenna_violations > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  global_connect
+  detailed_route \
+    -output_drc $flow_build/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  set violations [detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $flow_build/route_antenna.rpt]
+}
+flow_check_supplies
+
+write_db $flow_build/route.odb
+
+# Timing on extracted wires, after the database is saved
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set summary $flow_build/route.rpt
+set stream [open $summary w]
+puts $stream "overflow $overflow"
+puts $stream "router_violations $violations"
+puts $stream "antenna_violations $antenna_violations"
+puts $stream "sram_diodes $diodes"
+puts $stream [format "grt_setup_wns_ns %.3f" $grt_setup]
+puts $stream [format "grt_hold_wns_ns %.3f" $grt_hold]
+puts $stream [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $stream [format "hold_wns_ns_slow %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $stream [format "standard_cell_area_um2 %.0f" [flow_logic_area_um2]]
+close $stream
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $flow_build/route_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $flow_build/route_timing.rpt
+set stream [open $summary]
+puts [read $stream]
+close $stream
