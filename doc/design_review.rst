@@ -63,8 +63,9 @@ Plan review
      - TDO is specified into 3 pF, the next device of a JTAG chain, so the pad
        takes about 3.0 ns. The TDO register sits at its pad, clocked straight
        from the tck pad, and is listed under ``[[timing.offset]]``.
-     - sign-off timing in func, scan and bist, not run yet (tdo has +0.88 ns
-       at placement with ideal clocks)
+     - sign-off timing in func, scan and bist; on the first routed pass
+       (runs/backend-first-pass.rst) tdo has +0.667 ns of output setup at the
+       slow corner, but that database is not signed off
    * - R5
      - medium
      - The latency was counted from the prefetch register, which an
@@ -114,8 +115,9 @@ Plan review
        fail in scan mode.
      - tck is defined at 50 ns in scan mode too, with the TAP budgets and the
        crossing bounds.
-     - sign-off timing in scan, not run yet; the early check of the scan SDC
-       passes on the placed database
+     - sign-off timing in scan; the early check of the scan SDC passes, and
+       the first routed pass is timed in scan mode with tck clocked (its
+       scan-mode misses are listed in signoff/pending)
    * - R10
      - low
      - Egress hold at the fast corner. The output pad falls 0.33 ns faster
@@ -123,8 +125,9 @@ Plan review
        arrives early at its pin, and hold misses by about 0.3 ns.
      - Each egress data bit gets about 0.6 ns more delay than eg_clk, as delay
        cells placed by the flow's script. Setup keeps about 8 ns of slack.
-     - sign-off timing in func and bist, fast corner, not run yet (the delay
-       cells come with hold repair after the clock tree)
+     - sign-off timing in func and bist, fast corner; on the first routed
+       pass egress output hold is +0.395 ns with the delay cells, but that
+       database is not signed off
    * - R11
      - low
      - The 14 north pads (1,120 um) do not fit in the west half of the

@@ -71,3 +71,53 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - 549,299
      - trial-placement
+   * - spread
+     - 4e9e32c
+     - place
+     - n/a
+     - n/a
+     - n/a
+     - 2,088 before, 0 after
+     - n/a
+     - n/a
+     - backend-first-pass
+   * - cts
+     - 4e9e32c
+     - cts
+     - +0.091
+     - 0
+     - -3.38
+     - n/a
+     - n/a
+     - 731,737
+     - backend-first-pass
+   * - hold
+     - 4e9e32c
+     - hold (func and scan)
+     - n/a
+     - n/a
+     - +0.083 (fast)
+     - n/a
+     - n/a
+     - 765,555
+     - backend-first-pass
+   * - route-1
+     - 4e9e32c
+     - detailed route, 2 passes
+     - -2.55 (sign-off)
+     - n/a
+     - -0.785 (sign-off)
+     - 0
+     - 25,240
+     - 810,714
+     - backend-first-pass
+   * - ci-2846cde
+     - 2846cde
+     - place
+     - +0.633
+     - 0
+     - -0.80
+     - n/a
+     - n/a
+     - 35,031 cells
+     - the power-gating RTL, from make ci on a clean checkout

@@ -15,24 +15,28 @@ IEEE 1687 network.
 
 The placed design (run place-5): the macro column down the middle, the
 keep-out in the north-east corner, ingress pads on the west and egress on the
-east.
+east. The first routed pass is pictured in `runs/backend-first-pass.rst`.
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the
-flow through global placement are in place. Clock tree, routing, GDS and the
-full sign-off run are the open work.
+flow through global placement are in place and pass CI. A first back-end
+pass (scan, clock tree, hold repair, global routing with no overflow) ran, but
+detailed routing did not converge (25,240 violations after two passes), so
+there is no usable routed database or GDS yet and the full sign-off run has
+not been made (`runs/backend-first-pass.rst`). Every known miss is listed in
+`signoff/pending`.
 
 ## Targets
 
-Figures come from commit 99b13b1, from `make ci` run on a clean checkout,
-unless a row says otherwise. Placed timing uses ideal clocks and placement
-parasitics, so it is an estimate.
+Figures come from `make ci` on a clean checkout of commit 2846cde unless a
+row says otherwise. Placed timing uses ideal clocks and placement parasitics,
+so it is an estimate.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | WNS +0.638 ns, TNS 0 (placed) | place-5 | open: not routed |
+| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | placed WNS +0.633 ns, TNS 0; first routed pass -2.55 ns | ci-2846cde; route-1 (sign-off, RTL of 4e9e32c) | open |
 | ingress input delay | 4.5 ns after ing_clk | +3.29 ns slack (placed) | place-5 | open: not routed |
-| egress output delay | 8.8 ns before eg_clk, 8 pF | +4.15 ns slack (placed) | place-5 | open: not routed, hold not repaired |
-| TAP | 40% of TCK | tdo +0.88 ns slack (placed) | place-5 | open: not routed |
+| egress output delay | 8.8 ns before eg_clk, 8 pF | +4.15 ns setup slack (placed); hold +0.395 ns at the fast corner after the delay cells | place-5; route-1 | open: not signed off |
+| TAP | 40% of TCK | tdo +0.667 ns output setup at the slow corner, register on its own branch from the tck pad | route-1 | open: not signed off |
 | SPI | 10 MHz, synchronised | test=spi passes; falling sclk to miso register at most 29.3 ns | bench, control unit bench | closed at RTL |
 | modes | func, scan, bist | sdc, constrained and exceptions pass in all three | `signoff --early` on the placed database | open: timing not run |
 | grant to segment header | at most 9 cycles | 7 | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7 | closed at RTL |
@@ -42,13 +46,13 @@ parasitics, so it is an estimate.
 | no SRAM enabled while idle | none | wrapper assertions never fired in 12 runs | bench | closed at RTL |
 | idle and 25% load power | at most 15% and 40% of full load | idle 13.5%, quarter load 37.7% (estimate: synthesized netlist, no clock tree or parasitics) | `make power-ratio`, commit 9ddfa7a; runs/power-gating.rst | open: final netlist not measured |
 | static IR drop | at most 1.6% at full-load power | not measured | | open |
-| size | about 30,000 instances | 27,781 synthesized cells; 34,470 placed, of which 5,347 are tie cells | place-5 | open: tie cells to share |
-| die | 1.4 tall to wide, 53% start | 2246 x 3144 um, core 1526 x 2419 um, 54.5% placed | floorplan check | closed at placement |
+| size | about 30,000 instances | 28,293 synthesized cells, 35,031 placed; tie cells shared in the scan stage (5,343 to 745) | ci-2846cde; route-1 | closed at synthesis |
+| die | 1.4 tall to wide, 53% start | 2248 x 3147 um, core 1528 x 2423 um, 54.5% placed | floorplan check | closed at placement |
 | keep-out | 300 x 300 um north-east, top metals only | no cells, rows or shapes below TopMetal1 | floorplan check | closed at placement |
 | pads | 73, by side | 73 on their sides | floorplan check | closed at placement |
-| full scan | four chains on the data pads | not stitched | | open |
+| full scan | four chains on the data pads | 1505, 1505, 1504, 1504 flops; shift simulation passes on the routed netlist | `make check-floorplan`, `make scan-shift`; route-1 | open: final netlist not signed off |
 | memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL | bench | open: final netlist not simulated |
-| seal ring and fill | present | not built | | open |
+| seal ring and fill | present | seal ring and metal fill in the first GDS, no Activ or GatPoly fill | route-1 | open |
 
 Sign-off's function checks pass at RTL: design, bench (12 runs), coverage,
 and mutants (2 survivors of 50, both explained in `tb/README.rst`). Both
@@ -66,9 +70,12 @@ in-chip latency test, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan check with its seen
 failure. It takes about 10 minutes on 8 threads.
 
-Other targets: `make bench` (the testbench runs alone), `make synth`,
-`make floorplan`, `make pdn`, `make place`, `make model` (the Murphi models),
-`make latency`, and `make signoff` (the full sign-off run, not yet passing).
+Other targets: `make bench` (the testbench runs alone), the flow stages
+`make synth floorplan pdn place spread dft cts hold scan_hold route eco finish`,
+`make model` (the Murphi models), `make latency`, `make checks` and
+`make checks-bad` (the four-state reset check, the power ratios and
+clock-gate coverage, and their seen failures), `make scan-shift`, and
+`make signoff` (the full sign-off run, not yet passing).
 
 Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator,
