@@ -33,8 +33,22 @@ ci-flow:
 	signoff run $(CONFIG) --early build/flow/place.odb -j $(THREADS) --out build/signoff/ci-early
 	$(MAKE) check-floorplan check-floorplan-bad THREADS=$(THREADS)
 
+# The whole chip from the checkout: every flow stage to the GDS, the full
+# sign-off, and the project's own checks with their bad inputs. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := scan-shift scan-shift-bad check-scan-chains-bad check-final check-floorplan-bad \
+  xcheck xcheck-bad power-ratio power-ratio-bad gate-coverage gate-coverage-bad
+
 signoff:
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full
+	$(MAKE) finish THREADS=$(THREADS)
+	@mkdir -p build/signoff
+	@failed=""; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean:
 	rm -rf build/flow build/bench build/signoff build/model build/latency

@@ -462,7 +462,10 @@ the controllers are in the core domain.
 
 trst_n resets only the TAP and the IJTAG network: the TAP goes to
 Test-Logic-Reset, the IR selects IDCODE, the SIBs close and the TDR start bits
-become 0. A March run in progress goes on, and trst_n starts none.
+become 0. A March run in progress goes on, and trst_n starts none. TMS must be
+held at 1 while trst_n rises, as IEEE 1149.1 asks. The TAP state register is
+released asynchronously, and with TMS at 1 a TCK edge at the release leaves it
+in Test-Logic-Reset whichever way the edge falls.
 
 After rst_n, or after INGRESS_RESET is cleared, the host sends no message,
 grants included, until ing_xoff has been seen low or STATUS.INGRESS_READY reads

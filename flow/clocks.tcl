@@ -72,12 +72,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 8.0 [get_ports {ing_xoff eg_clk eg_valid eg_sos eg_data[*] spi_miso irq_n}]
 set_load 3.0 [get_ports tdo]
 
-source /opt/signoff/sdc.tcl
+# Every port is at a pad, so its budget counts from the clock's edge at the
+# clock pin, and the tree's latency is part of each port path.
 
 # Ingress bus, 4.5 ns after ing_clk at the pin
 set ingress_inputs [get_ports {ing_valid ing_sof ing_data[*]}]
 if {$functional} {
-  set ingress_clock [at_mean_arrival ing_clk]
+  set ingress_clock {-clock ing_clk}
   set_input_delay {*}$ingress_clock -max 4.5 $ingress_inputs
   set_input_delay {*}$ingress_clock -min 0.0 $ingress_inputs
 }
@@ -86,10 +87,10 @@ if {$functional} {
 # leaves within 40% of its period, like every other timed port.
 set egress_outputs [get_ports {eg_valid eg_sos eg_data[*]}]
 if {$functional} {
-  set egress_clock [at_mean_arrival eg_clk]
+  set egress_clock {-clock eg_clk}
   set_output_delay {*}$egress_clock -max 8.8 $egress_outputs
   set_output_delay {*}$egress_clock -min 0.0 $egress_outputs
-  set divided_clock [at_mean_arrival eg_clk_div]
+  set divided_clock {-clock eg_clk_div}
   set_output_delay {*}$divided_clock -max [expr {0.4 * 2.0 * $core_period}] [get_ports eg_clk]
   set_output_delay {*}$divided_clock -min 0.0 [get_ports eg_clk]
 }
@@ -97,7 +98,7 @@ if {$functional} {
 # TAP, 40% of the TCK period. The tester launches TDI and TMS on the falling
 # edge, and TDO changes on the falling edge for the next device's rising edge.
 set tap_budget [expr {0.4 * 50.0}]
-set tap_clock [at_mean_arrival tck]
+set tap_clock {-clock tck}
 set_input_delay {*}$tap_clock -clock_fall -max $tap_budget [get_ports {tdi tms}]
 set_input_delay {*}$tap_clock -clock_fall -min 0.0 [get_ports {tdi tms}]
 set_output_delay {*}$tap_clock -max $tap_budget [get_ports tdo]
@@ -109,10 +110,14 @@ set_output_delay {*}$tap_clock -min 0.0 [get_ports tdo]
 if {!$functional} {
   lappend ingress_inputs [get_ports ing_clk]
   set scan_budget [expr {0.4 * $core_period}]
-  set scan_clock [at_mean_arrival clk_core]
+  set scan_clock {-clock clk_core}
   set_input_delay {*}$scan_clock -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$scan_clock -min 0.0 [get_ports scan_en]
   set_input_delay {*}$scan_clock -max $scan_budget $ingress_inputs
+  # The reset synchronisers are bypassed, so the tester drives rst_n as a
+  # scan input and its recovery and removal at the flops are timed.
+  set_input_delay {*}$scan_clock -max $scan_budget [get_ports rst_n]
+  set_input_delay {*}$scan_clock -min 0.0 [get_ports rst_n]
   set_input_delay {*}$scan_clock -min 0.0 $ingress_inputs
   set_output_delay {*}$scan_clock -max $scan_budget [get_ports eg_clk]
   set_output_delay {*}$scan_clock -min 0.0 [get_ports eg_clk]
@@ -124,9 +129,12 @@ if {!$functional} {
 # sampled by synchronisers on clk_core, and ing_xoff, spi_miso and irq_n are
 # read by asynchronous receivers. They get a zero delay against the clock of
 # their own domain only so that their paths start.
-set async_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi}]
+set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
+if {$functional} {
+  lappend async_inputs [get_ports rst_n]
+}
 set async_outputs [get_ports {ing_xoff spi_miso irq_n}]
-set core_clock [at_mean_arrival clk_core]
+set core_clock {-clock clk_core}
 set_input_delay {*}$core_clock 0.0 $async_inputs
 set_input_delay {*}$tap_clock 0.0 [get_ports trst_n]
 set_output_delay {*}$core_clock 0.0 $async_outputs

@@ -88,8 +88,10 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_min_layer Metal2
 set route_max_layer Metal5
 
-# Placement
-set place_density 0.62
+# Placement. The cells fill about a quarter of the area beside the macros,
+# and at 0.62 the placer packed them around the control memories at
+# mid-height, where detailed routing then failed on Metal2.
+set place_density 0.45
 
 # Stages stop here when something is wrong
 proc flow_fail {message} {

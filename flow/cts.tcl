@@ -18,13 +18,61 @@ source $platform/setRC.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
 set_dont_use [concat $dont_use_cells sg13g2_IOPad*]
 
+# Tree roots. The tree builder puts a net's first buffer at the middle of its
+# sinks, so the clock pads (weak p2c outputs), the coarse clock gates
+# (sg13g2_slgcp_1) and the test-mode clock muxes drove up to 0.45 pF of wire
+# to it, with 1.2 to 1.4 ns slews. Each gets a strong buffer beside it first.
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+set core [$block getCoreArea]
+set roots 0
+proc drive_from_beside {iterm name {least 1}} {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $iterm && [$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] < $least} return
+  set box [$inst getBBox]
+  set x [expr {max([$::core xMin], min([$::core xMax] - 10000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$::core yMin], min([$::core yMax] - 10000, ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $::block $::root_master "clock_root_$name"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set driven [odb::dbNet_create $::block "clock_root_${name}_net"]
+  $driven setSigType CLOCK
+  [$buffer findITerm X] connect $driven
+  foreach load $loads {
+    $load disconnect
+    $load connect $driven
+  }
+  incr ::roots
+}
+foreach port {clk_core ing_clk tck} {
+  drive_from_beside [[flow_port_pad $port] findITerm p2c] $port
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *.u_gate $name] && [[$inst getMaster] getName] eq $clock_gate_cell} {
+    drive_from_beside [$inst findITerm GCLK] [regsub -all {[.\[\]]} $name _] 9
+  } elseif {[string match *u_clk_*_mux.u_mux $name]} {
+    drive_from_beside [$inst findITerm X] [regsub -all {[.\[\]]} $name _]
+  }
+}
+puts "clock roots buffered: $roots"
+global_connect
+detailed_placement
+
 # Trees. Liberty's fanout limit of 8 holds on clock nets too, so leaf
-# clusters take at most eight sinks and the trunk is buffered every 100 um.
-# The trees get no non-default rule, because timing repair after a tree with
-# one stops with ODB-0445.
+# clusters take at most eight sinks. The trees get no non-default rule,
+# because timing repair after a tree with one stops with ODB-0445.
 # A buffer every 300 um on the trunks with sg13g2_buf_16 at the root: 100 um
 # and sg13g2_buf_8 gave 0.5 ns more latency at the median register.
 clock_tree_synthesis \
+  -balance_levels \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
@@ -73,130 +121,148 @@ puts "TDO branch: [$tdo_clock_driver getName] on [$tck_root getName], clocking [
 global_connect
 detailed_placement
 
-# Port budgets now count from the tree's mean arrival
+# Propagated clocks from here on
 set ::clock_tree_built 1
 flow_read_sdc flow/func.sdc
 unset_case_analysis [get_ports scan_en]
+# Scan enable stays free in the flow's sessions, so each scan input's path to
+# the first flop of its chain would be timed as an ing_clk to clk_core
+# crossing. It is a shift path only, which the scan mode times.
+set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]}] -to [get_pins */SCD]
 
-# Branch balancing. The tree builder balances each gated net on its own, so
-# registers behind one clock gate, or none, arrive 1 to 2 ns before those
-# behind a coarse gate and an inferred one. Within each root (the clk_core
-# pad, and the ingress and egress clock muxes) a chain of buffers goes in at
-# the input of each early branch: the clock pin of a last-level gate, or the
-# top of the tree of ungated registers.
+# Ingress clock. In scan mode the ingress registers take clk_core through the
+# test-mode mux, from a leaf of the core's tree, and in the functional mode
+# ing_clk straight from its pad. The scan inputs' hold delay is bought against
+# the later scan clock and would eat the functional ingress setup, so ing_clk
+# is delayed ahead of the mux by the difference.
 estimate_parasitics -placement
-
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
+set ing_select [get_pins u_clkrst.u_clk_ing_mux.u_mux/A0]
+set scan_arrival [get_property [get_pins u_clkrst.u_clk_ing_mux.u_mux/A1] arrival_max_rise]
+set ingress_arrival [get_property $ing_select arrival_max_rise]
+set ingress_delays [expr {int(($scan_arrival - $ingress_arrival) / 0.6 + 0.5)}]
+set ing_input [[$block findInst u_clkrst.u_clk_ing_mux.u_mux] findITerm A0]
+set source [$ing_input getNet]
+$ing_input disconnect
+for {set step 0} {$step < $ingress_delays} {incr step} {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] "clock_ingress_delay_$step"]
+  $cell setLocation {*}[[$ing_input getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $source
+  set source [odb::dbNet_create $block "clock_ingress_delay_${step}_net"]
+  $source setSigType CLOCK
+  [$cell findITerm X] connect $source
 }
-
-proc is_clock_buffer {inst} {
-  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
-}
-
-proc is_clock_gate {inst} {
-  return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
-}
-
-# Up from a clock pin through buffers: the first other driver, and the
-# topmost buffer input passed on the way
-proc climb {net} {
-  set input ""
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![is_clock_buffer $driver]} {
-      return [list $driver $input $net]
-    }
-    set input [$driver findITerm A]
-    set net [$input getNet]
-  }
-  return [list "" "" $net]
-}
-
-# A register's root net (through buffers and gates) and the pin where its
-# branch begins
-proc clock_branch {register} {
-  lassign [climb [[$register findITerm CLK] getNet]] driver input net
-  if {$driver ne "" && [is_clock_gate $driver]} {
-    set branch [$driver findITerm CLK]
-    set net [$branch getNet]
-    while {1} {
-      lassign [climb $net] driver input net
-      if {$driver eq "" || ![is_clock_gate $driver]} break
-      set net [[$driver findITerm CLK] getNet]
-    }
-    return [list $net $branch]
-  }
-  return [list $net $input]
-}
-
-set tck_root [[[flow_port_pad tck] findITerm p2c] getNet]
-set roots {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  lassign [clock_branch $inst] root branch
-  if {$root eq $tck_root || $branch eq ""} continue
-  set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-  if {![string is double -strict $arrival]} continue
-  dict lappend roots $root [list $branch $arrival]
-}
-
-# A gate with another gate below it is left alone
-set upper_gates {}
-foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} continue
-  lassign [climb [[$inst findITerm CLK] getNet]] driver
-  if {$driver ne "" && [is_clock_gate $driver]} {
-    dict set upper_gates [$driver getName] 1
-  }
-}
-
-set balance_master [[ord::get_db] findMaster sg13g2_buf_4]
-set balance_step 0.13
-set chains 0
-set chain_buffers 0
-dict for {root registers} $roots {
-  set arrivals [lsort -real [lmap item $registers {lindex $item 1}]]
-  set target [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
-  set branches {}
-  foreach item $registers {
-    dict lappend branches [lindex $item 0] [lindex $item 1]
-  }
-  set delayed 0
-  dict for {input values} $branches {
-    set owner [$input getInst]
-    if {[dict exists $upper_gates [$owner getName]]} continue
-    set values [lsort -real $values]
-    set median [lindex $values [expr {[llength $values] / 2}]]
-    set count [expr {int(($target - $median) / $balance_step)}]
-    if {$count < 2} continue
-    set source [$input getNet]
-    $input disconnect
-    for {set step 0} {$step < $count} {incr step} {
-      set name "clock_balance_${chains}_$step"
-      set buffer [odb::dbInst_create $block $balance_master $name]
-      $buffer setLocation {*}[$owner getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $source
-      set source [odb::dbNet_create $block ${name}_net]
-      [$buffer findITerm X] connect $source
-    }
-    $input connect $source
-    incr chains
-    incr delayed
-    incr chain_buffers $count
-  }
-  puts [format "clock balance under %s: %d registers, target %.2f ns, %d branches delayed" \
-    [$root getName] [llength $registers] $target $delayed]
-}
-puts "clock balance: $chains chains of $chain_buffers buffers"
+$ing_input connect $source
+puts [format "ingress clock: clk_core at the mux %.2f ns, ing_clk %.2f ns, %d delay cells" \
+  $scan_arrival $ingress_arrival $ingress_delays]
 global_connect
 detailed_placement
+
+# Early leaves. Registers behind a coarse and an inferred gate arrive about
+# 1.5 ns after those on the ungated trunk, and sign-off holds every register
+# on a port path (scan enable, reset and chain ends in scan mode) to within
+# 1.2 ns of its clock's mean arrival. Each leaf net whose registers arrive
+# more than 0.8 ns before the mean gets delay cells and a buffer ahead of its
+# registers, up to 0.5 ns before the mean, and a second pass corrects the
+# first pass's estimate. A delay cell counts 0.55 ns here: with global-route
+# wires it gave 0.6 ns, and a fuller lift overshot.
+estimate_parasitics -placement
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set tdo_name [$tdo_register getName]
+
+proc clock_arrivals {} {
+  set leaves {}
+  set sums {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]] || [$inst getName] eq $::tdo_name} continue
+    set pin [get_pins "[$inst getName]/CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set clock [get_property [lindex [get_property $pin clocks] 0] full_name]
+    if {$clock eq "tck"} continue
+    dict lappend sums $clock $arrival
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $clock $arrival]
+  }
+  set means [dict map {clock values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  return [list $means $leaves]
+}
+
+proc delay_leaf {net count} {
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]]} {
+      lappend loads $iterm
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set source $net
+  for {set step 0} {$step <= $count} {incr step} {
+    set name "clock_lift_${::lifted}_$step"
+    set master [expr {$step < $count ? $::delay_cell : $::leaf_buffer}]
+    set cell [odb::dbInst_create $::block $master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $source
+    set source [odb::dbNet_create $::block ${name}_net]
+    $source setSigType CLOCK
+    [$cell findITerm X] connect $source
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  incr ::lifted
+  incr ::lift_cells $count
+  return $source
+}
+
+set lifted 0
+set lift_cells 0
+set lift_step 0.55
+lassign [clock_arrivals] means leaves
+set lifted_nets {}
+dict for {name entries} $leaves {
+  set clock [lindex $entries 0 0]
+  set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  set median [lindex $values [expr {[llength $values] / 2}]]
+  set short [expr {[dict get $means $clock] - 0.5 - $median}]
+  if {$short < 0.3} continue
+  set count [expr {max(1, int($short / $lift_step))}]
+  lappend lifted_nets [list [delay_leaf [$block findNet $name] $count] $clock]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Second pass on the lifted leaves, one more delay cell where still short
+lassign [clock_arrivals] means leaves
+set topped 0
+foreach item $lifted_nets {
+  lassign $item net clock
+  if {![dict exists $leaves [$net getName]]} continue
+  set values [lsort -real [lmap entry [dict get $leaves [$net getName]] {lindex $entry 1}]]
+  set median [lindex $values [expr {[llength $values] / 2}]]
+  if {[dict get $means $clock] - 0.5 - $median > 0.75 * $lift_step} {
+    delay_leaf $net 1
+    incr topped
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+lassign [clock_arrivals] means leaves
+dict for {clock mean} $means {
+  puts [format "clock lift: %s mean arrival %.2f ns" $clock $mean]
+}
+puts "clock lift: $lifted leaves, $lift_cells delay cells, $topped topped up"
 
 # Egress hold at the fast corner: the output pad falls faster than it rises,
 # so each egress bit gets two delay cells (about 0.6 ns there) ahead of its pad
@@ -270,5 +336,19 @@ report_clock_skew >> $summary
 set stream [open $summary]
 puts [read $stream]
 close $stream
+
+# Egress registers' hold. The divided clock reaches them about 1.5 ns after
+# the core registers that feed them. The hold stage loads both corners, where
+# the divided clock's latency mixes them, so their hold is repaired here at
+# the slow corner alone, with a margin for the fast one. Setup has about 9 ns
+# to spare there. The false path holds in this session only.
+set_false_path -hold -to [get_clocks {clk_core ing_clk tck eg_clk}]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.5
+global_connect
+detailed_placement
+if {[catch {check_placement} message]} {
+  flow_fail "check_placement after the egress hold repair: $message"
+}
 
 write_db $flow_build/cts.odb

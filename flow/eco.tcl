@@ -1,14 +1,21 @@
 # Skagit-QM ECO round on the routed database: repair at the slow corner on extracted wires, changed nets routed again
 source flow/common.tcl
+source flow/corners.tcl
 set_thread_count [flow_threads]
 
-# The slow corner alone: the fast corner's hold was repaired with a margin
-# before routing, and a few skew-bound hold paths miss only at the slow one.
-flow_read_views slow
+flow_read_corners
 read_db $flow_build/route.odb
 set ::clock_tree_built 1
 flow_read_sdc flow/func.sdc
 unset_case_analysis [get_ports scan_en]
+# Scan enable stays free in the flow's sessions, so each scan input's path to
+# the first flop of its chain would be timed as an ing_clk to clk_core
+# crossing. It is a shift path only, which the scan mode times.
+set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]}] -to [get_pins */SCD]
+# The egress clocks' hold was repaired at the fast corner alone. With both
+# corners loaded their latencies mix, so their hold is left out of this
+# session's repairs; sign-off times them one corner at a time.
+set_false_path -hold -to [get_clocks {eg_clk eg_clk_div}]
 
 set block [ord::get_db_block]
 source $platform/setRC.tcl

@@ -27,6 +27,10 @@ write_db $flow_build/final.odb
 write_def $flow_build/final.def
 write_verilog $flow_build/final.v
 
+# Parasitics for the power checks, from the same database
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_build/final.spef
+
 # Picture of the routed design
 set picture {
   gui::fit

@@ -12,7 +12,7 @@ FLOW_ENV := THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen
 FLOW_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SDC := flow/func.sdc flow/scan.sdc flow/bist.sdc flow/clocks.tcl
 
-.PHONY: synth floorplan pdn place spread dft cts hold scan_hold route finish eco check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn place spread dft cts hold scan_hold route finish eco check-floorplan check-final check-floorplan-bad \
   check-scan-chains-bad scan-shift scan-shift-bad FORCE
 
 synth: $(FLOW_BUILD)/synth.v
@@ -57,19 +57,19 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/dft.odb FORCE
 	$(call flow_stamp,$@,$< flow/cts.tcl flow/common.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/hold.stamp: $(FLOW_BUILD)/cts.odb FORCE
-	$(call flow_stamp,$@,$< flow/hold.tcl flow/common.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/hold.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/scan_hold.stamp: $(FLOW_BUILD)/hold.odb FORCE
-	$(call flow_stamp,$@,$< flow/scan_hold.tcl flow/common.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/scan_hold.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/scan_hold.odb FORCE
-	$(call flow_stamp,$@,$< flow/route.tcl flow/common.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/route.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/eco.odb FORCE
 	$(call flow_stamp,$@,$< flow/finish.tcl flow/stream.py flow/fill_activ.py flow/common.tcl)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb FORCE
-	$(call flow_stamp,$@,$< flow/eco.tcl flow/common.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/eco.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
 # Logs stay in build/flow; a failing stage prints the end of its log
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
@@ -90,6 +90,10 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 # The placed design held to the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(FLOW_ENV) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The same on the final database: pads, keep-out, macros, wires and chains
+check-final: $(FLOW_BUILD)/finish.odb
+	FLOOR_CHECK_DB=$(FLOW_BUILD)/final.odb $(FLOW_ENV) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 # A placed design with a cell in the keep-out and a turned macro must fail
 check-floorplan-bad: $(FLOW_BUILD)/place.odb

@@ -1,12 +1,23 @@
-# Skagit-QM hold repair after the tree, with the fast corner alone
+# Skagit-QM hold repair after the tree, at the fast corner with slow-corner setup kept
 source flow/common.tcl
+source flow/corners.tcl
 set_thread_count [flow_threads]
 
-flow_read_views fast
+# Both corners, so that no hold buffer costs setup at the slow corner. With
+# both loaded, the divided egress clock takes the slow latency up to its
+# divider at the fast corner too, and the egress registers showed hold misses
+# of up to 5 ns that do not exist, so their hold is repaired in the clock tree
+# stage instead.
+flow_read_corners
 read_db $flow_build/cts.odb
 set ::clock_tree_built 1
 flow_read_sdc flow/func.sdc
 unset_case_analysis [get_ports scan_en]
+set_false_path -hold -to [get_clocks {eg_clk eg_clk_div}]
+# Scan enable stays free in the flow's sessions, so each scan input's path to
+# the first flop of its chain would be timed as an ing_clk to clk_core
+# crossing. It is a shift path only, which the scan mode times.
+set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]}] -to [get_pins */SCD]
 
 set block [ord::get_db_block]
 source $platform/setRC.tcl
@@ -18,7 +29,7 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before repair: hold %.3f ns" $hold_before]
 
 # A margin for the wires still to come and for extraction
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 25
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 25
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
@@ -42,7 +53,7 @@ set stream [open $summary w]
 puts $stream [format "hold_wns_ns_before %.3f" $hold_before]
 puts $stream [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $stream [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-puts $stream [format "setup_wns_ns_fast %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $stream "hold_buffers $buffers"
 puts $stream [format "standard_cell_area_um2 %.0f" [flow_logic_area_um2]]
 close $stream

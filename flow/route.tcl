@@ -1,14 +1,23 @@
 # Skagit-QM routing: SRAM antenna cells, global route, antenna repair, fill cells, detailed route
 source flow/common.tcl
+source flow/corners.tcl
 set_thread_count [flow_threads]
 
-# Setup at the slow corner alone; hold was repaired at the fast corner in
-# its own stage and is checked again after routing
-flow_read_views slow
+# Both corners, so that the repairs at global route keep hold at the fast
+# corner and setup at the slow one
+flow_read_corners
 read_db $flow_build/scan_hold.odb
 set ::clock_tree_built 1
 flow_read_sdc flow/func.sdc
 unset_case_analysis [get_ports scan_en]
+# Scan enable stays free in the flow's sessions, so each scan input's path to
+# the first flop of its chain would be timed as an ing_clk to clk_core
+# crossing. It is a shift path only, which the scan mode times.
+set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]}] -to [get_pins */SCD]
+# The egress clocks' hold was repaired at the fast corner alone. With both
+# corners loaded their latencies mix, so their hold is left out of this
+# session's repairs; sign-off times them one corner at a time.
+set_false_path -hold -to [get_clocks {eg_clk eg_clk_div}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -56,14 +65,16 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Tracks on the cells' grid come from the floorplan. The macro column leaves
-# vertical routes only in the strips beside it and in the gap beside the link
-# RAM, so capacity is reserved lightly: with 0.65 on Metal2, 0.5 on Metal3 and
-# 0.15 above, ten congestion iterations left an overflow of 12,049; with the
-# values below, 2,088 (same placement).
-set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.0
+# vertical routes only in the strips beside it, so capacity is reserved
+# moderately. On the spread placement, 0.4 on Metal2, 0.3 on Metal3 and 0.1
+# above routed with no overflow in about two minutes, while 0.65 and 0.5 still
+# overflowed after ten extra iterations. On the first, denser placement, 0.15
+# with nothing above routed globally but left 25,000 violations after two
+# detailed passes around the control memories.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # The router stops with GRT-0116 while any overflow is left; the database
 # is then kept for the congestion map.
@@ -83,8 +94,8 @@ puts [format "global route: setup %.3f ns, hold %.3f ns" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-# Hold at the slow corner: the branches' latencies grow with the corner, so
-# a few skew-bound paths miss here and not at the fast corner
+# Hold at both corners: the branches' latencies grow with the corner, so a
+# few skew-bound paths miss at the slow one too
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_connect
 detailed_placement

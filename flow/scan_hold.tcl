@@ -1,8 +1,9 @@
-# Skagit-QM hold repair in scan mode, with the fast corner alone
+# Skagit-QM hold repair in scan mode, at the fast corner with slow-corner setup kept
 source flow/common.tcl
+source flow/corners.tcl
 set_thread_count [flow_threads]
 
-flow_read_views fast
+flow_read_corners
 read_db $flow_build/hold.odb
 set ::clock_tree_built 1
 flow_read_sdc flow/scan.sdc
@@ -20,7 +21,7 @@ puts [format "before repair: hold %.3f ns" $hold_before]
 # test-mode muxes, ahead of the core's gated branches, and the chains cross
 # between them. Functional timing cuts those crossings, so shift and capture
 # get their own hold repair here. The same margin as in the functional mode.
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 25
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 25
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
@@ -44,7 +45,7 @@ set stream [open $summary w]
 puts $stream [format "hold_wns_ns_before %.3f" $hold_before]
 puts $stream [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $stream [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-puts $stream [format "setup_wns_ns_fast %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $stream "hold_buffers $buffers"
 puts $stream [format "standard_cell_area_um2 %.0f" [flow_logic_area_um2]]
 close $stream

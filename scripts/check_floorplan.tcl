@@ -1,7 +1,7 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets
 source flow/common.tcl
 
-set placed $flow_build/place.odb
+set placed [expr {[info exists ::env(FLOOR_CHECK_DB)] ? $::env(FLOOR_CHECK_DB) : "$flow_build/place.odb"}]
 set floorplanned $flow_build/floorplan.odb
 foreach path [list $placed $floorplanned] {
   if {![file exists $path]} {
@@ -65,7 +65,7 @@ set utilization [expr {([logic_area $first_block] + [macro_area $first_block]) /
 judge [expr {abs($utilization - $target_utilization) <= 0.02}] utilization \
   [format "%.1f%% at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 set placed_utilization [expr {([logic_area $block] + [macro_area $block]) / ($core_area - $keepout_area)}]
-puts [format "     %-22s %.1f%% after placement and repair" "" [expr {100 * $placed_utilization}]]
+puts [format "     %-22s %.1f%% in [file tail $placed]" "" [expr {100 * $placed_utilization}]]
 
 # Outline: 1.4 times as tall as wide
 set die [$block getDieArea]
