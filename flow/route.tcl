@@ -117,9 +117,6 @@ if {[catch {check_placement} message]} {
   flow_fail "check_placement after antenna repair: $message"
 }
 
-# Fill cells only: decap cells break M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 write_db $flow_build/route_grt.odb
 
 detailed_route \
@@ -128,10 +125,14 @@ detailed_route \
   -save_guide_updates \
   -verbose 1
 set violations [detailed_route_num_drvs]
+write_db $flow_build/route_drt.odb
 
+# Antenna repair on the routed nets. Diodes need free sites, so fill cells
+# go in only after it: with the rows already filled, the first routed run
+# stopped here with DPL-0036.
 set antenna_violations [check_antennas -report_file $flow_build/route_antenna.rpt]
-if {$antenna_violations > 0} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
   detailed_route \
     -output_drc $flow_build/route_drc.rpt \
@@ -139,6 +140,13 @@ if {$antenna_violations > 0} {
     -verbose 1
   set violations [detailed_route_num_drvs]
   set antenna_violations [check_antennas -report_file $flow_build/route_antenna.rpt]
+}
+
+# Fill cells only: decap cells break M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+if {[catch {check_placement} message]} {
+  flow_fail "check_placement after filling: $message"
 }
 flow_check_supplies
 
