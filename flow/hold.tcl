@@ -28,8 +28,11 @@ estimate_parasitics -placement
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before repair: hold %.3f ns" $hold_before]
 
-# A margin for the wires still to come and for extraction
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 25
+# A margin for the wires still to come and for extraction. Setup reads about
+# 0.6 to 1 ns worse at global route than with placement parasitics, so hold
+# cells may not take a path's slow-corner setup slack below 0.8 ns here: with
+# no margin, six of them put one enqueue path at -1.6 ns at global route.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.8 -max_buffer_percent 25
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -95,8 +95,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 # Hold at both corners: the branches' latencies grow with the corner, so a
-# few skew-bound paths miss at the slow one too
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# few skew-bound paths miss at the slow one too. Hold cells kept 0.2 ns of
+# setup slack, and setup is repaired again after them: without both, hold
+# repair here took setup from -0.20 to -0.94 ns.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/route_congestion_repair.rpt

@@ -21,7 +21,7 @@ puts [format "before repair: hold %.3f ns" $hold_before]
 # test-mode muxes, ahead of the core's gated branches, and the chains cross
 # between them. Functional timing cuts those crossings, so shift and capture
 # get their own hold repair here. The same margin as in the functional mode.
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 25
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.8 -max_buffer_percent 25
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
