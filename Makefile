@@ -43,7 +43,7 @@ signoff:
 	$(MAKE) finish THREADS=$(THREADS)
 	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \

@@ -22,7 +22,20 @@ source $platform/setRC.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
 set_dont_use [concat $dont_use_cells sg13g2_IOPad*]
 
+# Timing on extracted wires. The extraction reaches the timer only through a
+# SPEF: without the read_spef the routed run was timed with no wire load, and
+# its longest nets (up to 460 fF) went unseen.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_build/eco_routed.spef
+read_spef $flow_build/eco_routed.spef
+
+# Sign-off applies the kit Liberty's default_max_capacitance of 0.3 pF to
+# every output without a limit of its own, which OpenSTA does not, so it is
+# set here for repair_design. The output pads' board loads are left alone.
+set_max_capacitance 0.3 [current_design]
+set_dont_touch [get_nets -of_objects [get_pins u_pads.*/pad]]
+
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
@@ -32,14 +45,6 @@ set stream [open $summary w]
 puts $stream [format "routed_setup_wns_ns %.3f" $setup_before]
 puts $stream [format "routed_hold_wns_ns %.3f" $hold_before]
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
-  puts $stream "changes none"
-  close $stream
-  puts "nothing to repair"
-  write_db $flow_build/eco.odb
-  exit 0
-}
-
 # Only new and resized cells may move: every other cell is locked around
 # the legalization.
 set before {}
@@ -48,8 +53,123 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+set touched {}
+
+# Clock drivers. Sign-off holds clock pins to 150 ps of slew at the typical
+# corner and every driver to a fanout of 8, clocks too. On extracted wires a
+# few leaves missed both: clock gates and lift buffers driving long leaf nets
+# (up to 0.9 ns of slew at the slow corner) and some tree buffers with 16
+# sinks. A driver over 0.2 ns at the slow corner is made a sg13g2_buf_16, or
+# gets one beside it if it is not a buffer, and a driver of more than eight
+# sinks gets a twin that takes the half of them farther from it.
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set core [$block getCoreArea]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set slow_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]]} continue
+  set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+  if {![string is double -strict $slew] || $slew <= 0.2} continue
+  dict set slow_clock_nets [[[$inst findITerm CLK] getNet] getName] 1
+}
+set upsized 0
+set beside 0
+foreach name [dict keys $slow_clock_nets] {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      $inst swapMaster $strong
+      incr upsized
+    }
+    continue
+  }
+  set loads [net_sinks $net]
+  set buffer [odb::dbInst_create $block $strong "clock_eco_buffer_$beside"]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block "clock_eco_buffer_${beside}_net"]
+  $driven setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  foreach load $loads {
+    $load disconnect
+    $load connect $driven
+  }
+  lappend touched $net
+  incr beside
+}
+
+set twins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set loads [net_sinks $net]
+  if {[llength $loads] <= 8} continue
+  lassign [$inst getLocation] x0 y0
+  set ranked {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set twin [odb::dbInst_create $block [$inst getMaster] "clock_eco_twin_$twins"]
+  set xs {}
+  set ys {}
+  foreach item $far {
+    lassign [[[lindex $item 1] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $twin setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
+    [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  $twin setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block "clock_eco_twin_${twins}_net"]
+  $driven setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $driven
+  foreach item $far {
+    set load [lindex $item 1]
+    $load disconnect
+    $load connect $driven
+  }
+  lappend touched $net
+  incr twins
+}
+puts "clock drivers: $upsized upsized, $beside buffered, $twins twinned"
+global_connect
+
+# Capacitance and slew on the extracted wires, then setup and hold at both
+# corners. Sign-off reads the slow corner with maximum RC, about 11% over the
+# extraction used here, so setup keeps a margin.
+repair_design
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 5
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -69,6 +189,12 @@ foreach inst [$block getInsts] {
 
 # Nets on changed cells lose their wires and are routed again
 set rerouted 0
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -92,6 +218,8 @@ flow_check_supplies
 write_db $flow_build/eco.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_build/eco.spef
+read_spef $flow_build/eco.spef
 puts $stream "cells_changed [llength $changed]"
 puts $stream "nets_rerouted $rerouted"
 puts $stream "router_violations $violations"

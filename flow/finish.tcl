@@ -28,6 +28,7 @@ write_def $flow_build/final.def
 write_verilog $flow_build/final.v
 
 # Parasitics for the power checks, from the same database
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_build/final.spef
 
