@@ -49,7 +49,7 @@ puts $stream [format "routed_hold_wns_ns %.3f" $hold_before]
 # the legalization.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
 global_route -start_incremental
@@ -168,12 +168,14 @@ global_connect
 # corners. Sign-off reads the slow corner with maximum RC, about 11% over the
 # extraction used here, so setup keeps a margin.
 repair_design
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
+# No buffer is removed: a removed buffer's nets merge, and their old wires
+# then end at pins that are gone (DRT-1010 in the router).
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 5
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -184,6 +186,20 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && [[$inst getMaster] isCore]} {
     $inst setPlacementStatus PLACED
+  }
+}
+
+# Any other cell that moved takes its nets along
+set changed_names {}
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict exists $changed_names $name]} continue
+  lassign [dict get $before $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend changed $inst
   }
 }
 
