@@ -221,6 +221,20 @@ foreach inst $changed {
     }
   }
 }
+# Nets on the SRAM pins are routed again as well. The router leaves short
+# off-grid jogs at the macros' pins, and reading them back it stops with
+# DRT-1010 (non-orthogonal wire).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
