@@ -238,10 +238,33 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route \
-  -output_drc $flow_build/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# The router can refuse wires that it wrote itself, reading them back as
+# non-orthogonal (DRT-1010, a known fault). It names each such net in the
+# stage's log before it stops, so those nets lose their wires and the route
+# is tried again.
+set stage_log $flow_build/eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $flow_build/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  flush stdout
+  set stream [open $stage_log]
+  set text [read $stream]
+  close $stream
+  set refused [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text]
+  set cleared 0
+  foreach {line name} $refused {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "detailed route attempt $attempt stopped ($message); $cleared refused nets cleared"
+  if {$cleared == 0 || $attempt >= 4} {
+    flow_fail "detailed route: $message"
+  }
+}
 set violations [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $flow_build/eco_antenna.rpt]
 flow_check_supplies
