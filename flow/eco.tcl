@@ -221,11 +221,11 @@ foreach inst $changed {
     }
   }
 }
-# Nets on the SRAM pins are routed again as well. The router leaves short
-# off-grid jogs at the macros' pins, and reading them back it stops with
+# Nets on the SRAM and pad pins are routed again as well. The router leaves
+# short off-grid jogs at those pins, and reading them back it stops with
 # DRT-1010 (non-orthogonal wire).
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $pad_masters} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -261,7 +261,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   puts "detailed route attempt $attempt stopped ($message); $cleared refused nets cleared"
-  if {$cleared == 0 || $attempt >= 4} {
+  if {$cleared == 0 || $attempt >= 6} {
     flow_fail "detailed route: $message"
   }
 }
