@@ -221,12 +221,15 @@ foreach inst $changed {
     }
   }
 }
-# Nets on the SRAM and pad pins are routed again as well. The router leaves
-# short off-grid jogs at those pins, and reading them back it stops with
-# DRT-1010 (non-orthogonal wire).
+# Nets on the SRAM pins and on the pads' core-side pins are routed again as
+# well. The router leaves short off-grid jogs at those pins, and reading them
+# back it stops with DRT-1010 (non-orthogonal wire). The pads' outer nets stay:
+# cleared, they gave 600,000 violations in the first pass.
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $pad_masters} continue
+  set pad [expr {[[$inst getMaster] getName] in $pad_masters}]
+  if {![[$inst getMaster] isBlock] && !$pad} continue
   foreach iterm [$inst getITerms] {
+    if {$pad && [[$iterm getMTerm] getName] ni {c2p p2c}} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
