@@ -1,4 +1,4 @@
-# Skagit-QM ECO round on the routed database: repair at the slow corner on extracted wires, changed nets routed again
+# Skagit-QM ECO round on the routed database: clock drivers and repairs on extracted wires, then the design routed again
 source flow/common.tcl
 source flow/corners.tcl
 set_thread_count [flow_threads]
@@ -52,8 +52,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
-global_route -start_incremental
-set touched {}
 
 # Clock drivers. Sign-off holds clock pins to 150 ps of slew at the typical
 # corner and every driver to a fanout of 8, clocks too. On extracted wires a
@@ -117,7 +115,6 @@ foreach name [dict keys $slow_clock_nets] {
     $load disconnect
     $load connect $driven
   }
-  lappend touched $net
   incr beside
 }
 
@@ -158,7 +155,6 @@ foreach net [$block getNets] {
     $load disconnect
     $load connect $driven
   }
-  lappend touched $net
   incr twins
 }
 puts "clock drivers: $upsized upsized, $beside buffered, $twins twinned"
@@ -203,73 +199,44 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets on changed cells lose their wires and are routed again
+# Every signal wire is removed and the design is routed again from a fresh
+# global route, with the route stage's settings. Routed incrementally, the
+# changed nets met the old wires in 602,981 violations, 594,292 after a
+# second pass, and the router refused some of its own wires on reading them
+# back (DRT-1010, non-orthogonal wire).
 set rerouted 0
-foreach net $touched {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+if {[catch {global_route -congestion_iterations 100 -verbose} message]} {
+  flow_fail "global route: $message"
 }
-# Nets on the SRAM pins and on the pads' core-side pins are routed again as
-# well. The router leaves short off-grid jogs at those pins, and reading them
-# back it stops with DRT-1010 (non-orthogonal wire). The pads' outer nets stay:
-# cleared, they gave 600,000 violations in the first pass.
-foreach inst [$block getInsts] {
-  set pad [expr {[[$inst getMaster] getName] in $pad_masters}]
-  if {![[$inst getMaster] isBlock] && !$pad} continue
-  foreach iterm [$inst getITerms] {
-    if {$pad && [[$iterm getMTerm] getName] ni {c2p p2c}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_connect
-# The router can refuse wires that it wrote itself, reading them back as
-# non-orthogonal (DRT-1010, a known fault). It names each such net in the
-# stage's log before it stops, so those nets lose their wires and the route
-# is tried again.
-set stage_log $flow_build/eco.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $flow_build/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  flush stdout
-  set stream [open $stage_log]
-  set text [read $stream]
-  close $stream
-  set refused [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text]
-  set cleared 0
-  foreach {line name} $refused {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "detailed route attempt $attempt stopped ($message); $cleared refused nets cleared"
-  if {$cleared == 0 || $attempt >= 6} {
-    flow_fail "detailed route: $message"
-  }
-}
+
+detailed_route -output_drc $flow_build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $flow_build/eco_antenna.rpt]
+for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $flow_build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $flow_build/eco_antenna.rpt]
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+if {[catch {check_placement} message]} {
+  flow_fail "check_placement after filling: $message"
+}
 flow_check_supplies
 write_db $flow_build/eco.odb
 
