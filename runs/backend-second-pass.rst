@@ -92,15 +92,84 @@ in. The one path left is the TDO output (see below).
 Detailed routing
 ----------------
 
-The first run of the reworked flow routed clean in seven passes, against
-45,365 violations after the first pass of the first back-end run::
+The first run of the reworked flow (run route-probe) routed clean in seven
+passes, against 45,365 violations after the first pass of the first back-end
+run::
 
   pass          0       1      2    3   4   5   6
   violations  24,283  7,915  6,997  85   3   3   0
 
 The passes took 22 minutes on 8 threads. Antenna repair on the routed nets
 then stopped with DPL-0036, because the fill cells left no site for the 76
-diodes. Fill cells now go in after the antenna rounds.
+diodes. Fill cells now go in after the antenna rounds, and route-probe was
+finished from its saved global route with that order: 77 nets needed diodes,
+then 4, then 1, and none was left.
+
+The clean run of the committed flow (run route-2, a clean checkout of
+a5f08c6) routed clean too: 25,292, 8,249, 7,360, 110 and 0 violations, then
+three antenna rounds (2,276, 235 and 221 violations on the way), with no
+router or antenna violation left. The route stage took 54 minutes. Its
+post-route figures in ``route.rpt`` came from an extraction that was never
+read back into the timer, so they carry no wire load and are not quoted here.
+
+Sign-off on route-probe
+-----------------------
+
+A full sign-off run on route-probe (finished with seal ring, metal fill and
+our own Activ and GatPoly fill, no ECO) is the first complete one. It reads
+the layout with the kit's nominal extraction scaled by 1.12 for the slow
+corner, and found misses that the flow had not seen, because the flow's
+post-route extraction had not reached its timer (``extract_parasitics``
+without ``read_spef``)::
+
+  setup/func/slow    -1.371 ns  u_frag.update_flow[2] to u_frag.backlog[177], 163 endpoints
+                                (a buf_2 into 359 fF and a nor2_1 into 149 fF with a 1.9 ns slew)
+  hold/func/slow     -1.392 ns  u_enqueue.base_bytes[28] to ctx_din_q[61], 115 endpoints
+  hold/func/fast     -0.332 ns  the same path, 96 endpoints
+  hold/scan/slow     -2.005 ns  ing_data[3] to the first flop of chain 3
+  output_setup/tdo   -0.127 ns  slow corner, every mode
+  clock-pin slew      412 ps at the typical corner on 37 pins (limit 150 ps)
+  port skew           1.22 ns against 1.2 ns in scan mode (12 registers),
+                      0.64 ns against 0.5 ns for ing_clk
+  capacitance         106 outputs over the kit's default 0.3 pF, 9 clock buffers with 16 sinks
+
+Every other check of that run passed its items: lock, design, size,
+structure, bench, coverage, mutants, gatesim (the bench on the routed
+netlist, BIST included), equiv and rtl (scan_en at 0), placement, macros,
+grid, crossings in all three modes, antenna, parasitics, corners,
+constrained, exceptions, sdc, power and ir. Static IR drop at full-load
+activity is 2.1 mV on VDD (0.18%) and 2.3 mV on VSS (0.20%), against 1.6%.
+The ingress meets its budget (+0.046 ns setup, +0.068 ns hold at the fast
+corner), and the egress hold is +0.425 ns at the fast corner with its delay
+cells. DRC and LVS had not finished when this record was written.
+
+Of the project's own checks, clock-gate coverage on the routed netlist is
+97.34%, and the scan shift simulation passes on all four chains and finds 96
+wrong bits with one scan input cut. The power-ratio check does not run on the
+routed netlist: OpenSTA stops reading the netlist simulation's VCD with
+"stoll", so no ratio is measured there.
+
+ECO
+---
+
+The ECO stage was rewritten on these findings: it reads its extraction back
+as a SPEF, applies the kit's default 0.3 pF output limit that sign-off uses,
+twins clock buffers with more than eight sinks, strengthens clock drivers with
+more than 0.2 ns of slew at the slow corner, and repairs capacitance, setup
+(0.3 ns margin for sign-off's slower RC) and hold at both corners. On route-2
+it saw setup -1.121 ns and hold -0.896 ns before repair, twinned 13 clock
+buffers, upsized 5, and inserted 208 hold cells.
+
+Its detailed route did not finish. Reading back the routed database, the
+router first refused wires it had written itself (DRT-1010, non-orthogonal
+wire, a known router fault) on nets at the SRAM pins and the north pads'
+core-side pins. The stage now reroutes the nets on SRAM and pad core-side pins
+and clears any net that the router names in that error before it tries again.
+With that, the router read the database but its first pass reported 602,981
+violations and its second 594,292, and the run was stopped. The cause is not
+known yet. The next step is to compare the ECO's route guides and fill cells
+with those of the route stage, and to try the ECO's edits with every signal
+wire removed and the guides kept.
 
 TDO
 ---

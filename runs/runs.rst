@@ -121,3 +121,43 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - 35,031 cells
      - the power-gating RTL, from make ci on a clean checkout
+   * - place-6
+     - 9ddfa7a, flow of 2a74d11 (density 0.45)
+     - place
+     - -0.395
+     - -13.32
+     - -0.79
+     - n/a
+     - n/a
+     - 562,105
+     - backend-second-pass
+   * - route-probe
+     - 9ddfa7a, flow of 2a74d11 with an earlier clock stage and hold at the fast corner alone
+     - detailed route, no ECO
+     - -1.371 (sign-off)
+     - -52.26 (sign-off)
+     - -2.005 (sign-off, scan)
+     - 0
+     - 0, no antenna violation
+     - 800,742
+     - backend-second-pass; full sign-off run on it
+   * - route-2
+     - 9ddfa7a, clean checkout of a5f08c6
+     - detailed route
+     - -0.202 (global route)
+     - -0.202 (global route)
+     - -0.005 (global route)
+     - 0
+     - 0, no antenna violation
+     - 808,996
+     - backend-second-pass
+   * - eco-2
+     - 9ddfa7a, flow of 10481e3 on route-2
+     - ECO, stopped in detailed route
+     - -1.121 before (flow extraction)
+     - n/a
+     - -0.896 before
+     - n/a
+     - 602,981, then 594,292
+     - n/a
+     - backend-second-pass
