@@ -137,11 +137,12 @@ Every other check of that run passed its items: lock, design, size,
 structure, bench, coverage, mutants, gatesim (the bench on the routed
 netlist, BIST included), equiv and rtl (scan_en at 0), placement, macros,
 grid, crossings in all three modes, antenna, parasitics, corners,
-constrained, exceptions, sdc, power and ir. Static IR drop at full-load
+constrained, exceptions, sdc, power, ir and LVS (SRAMs and pad cells as
+black boxes). Static IR drop at full-load
 activity is 2.1 mV on VDD (0.18%) and 2.3 mV on VSS (0.20%), against 1.6%.
 The ingress meets its budget (+0.046 ns setup, +0.068 ns hold at the fast
 corner), and the egress hold is +0.425 ns at the fast corner with its delay
-cells. DRC and LVS had not finished when this record was written.
+cells. DRC had not finished when this record was written.
 
 Of the project's own checks, clock-gate coverage on the routed netlist is
 97.34%, and the scan shift simulation passes on all four chains and finds 96
@@ -166,10 +167,14 @@ wire, a known router fault) on nets at the SRAM pins and the north pads'
 core-side pins. The stage now reroutes the nets on SRAM and pad core-side pins
 and clears any net that the router names in that error before it tries again.
 With that, the router read the database but its first pass reported 602,981
-violations and its second 594,292, and the run was stopped. The cause is not
-known yet. The next step is to compare the ECO's route guides and fill cells
-with those of the route stage, and to try the ECO's edits with every signal
-wire removed and the guides kept.
+violations and its second 594,292, mostly Metal3 shorts, with the whole
+design's wire length, and the run was stopped. The cause of that was not
+found. The stage now removes every signal wire after its edits and routes the
+design again from a fresh global route with the route stage's settings. On
+route-2 (commit 32c0fff) that routed clean: 23,011, 8,015, 6,795, 123 and 0
+violations, about 25 minutes, before its antenna rounds, which were still
+running when this record was written. Finishing, sign-off and the own checks
+on the ECO's database have not run.
 
 TDO
 ---

@@ -161,3 +161,13 @@ and extraction. A record of each deciding run is in this folder.
      - 602,981, then 594,292
      - n/a
      - backend-second-pass
+   * - eco-3
+     - 9ddfa7a, flow of 32c0fff on route-2
+     - ECO with a whole-design reroute, antenna rounds running
+     - -1.121 before (flow extraction)
+     - n/a
+     - -0.896 before
+     - 0
+     - 0 before the antenna rounds
+     - n/a
+     - backend-second-pass

@@ -18,13 +18,16 @@ keep-out in the north-east corner, ingress pads on the west and egress on the
 east. The placed design is in `runs/place.png`.
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the
-whole flow are in place, and CI passes. The flow now routes the chip clean: on
-a clean checkout of commit 02e0a27 to a5f08c6, detailed routing reached zero
+whole flow are in place, and CI passes. The flow now routes the chip clean:
+from a clean checkout, the route stage of commit a5f08c6 reached zero router
 violations in five passes and antenna repair left none (run route-2,
-`runs/backend-second-pass.rst`). The ECO stage on that database and `make
-signoff` had not finished when these figures were taken, so the full sign-off
-run stands on an earlier routed database of the same pass (run route-probe),
-whose clock tree and hold repair predate the last changes. Every known miss is
+`runs/backend-second-pass.rst`). The ECO stage of commit 32c0fff, which
+routes the whole design again after its edits, then reached zero router
+violations on that database too (23,011, 8,015, 6,795, 123, 0), but was still
+in its antenna rounds when these figures were taken, so `make signoff` has not
+yet reached the GDS from a clean checkout. The full sign-off run stands on an earlier routed database of the
+same pass (run route-probe), whose clock tree and hold repair predate the last
+changes and which had no ECO. RTL freeze is not declared. Every known miss is
 listed in `signoff/pending`.
 
 ## Targets
@@ -54,7 +57,8 @@ uses ideal clocks and is an estimate.
 | clocks | 150 ps pin slew, port skew | 412 ps on 37 pins at the typical corner; port skew 1.22 ns against 1.2 ns (scan), 0.64 ns against 0.5 ns (ing_clk) | sign-off, route-probe | open |
 | electrical | Liberty and SDC limits | 106 outputs over the kit's default 0.3 pF, 9 clock buffers with 16 sinks | sign-off, route-probe | open |
 | routing | clean | 0 router and 0 antenna violations (route-probe and route-2) | sign-off; route-2 | met |
-| DRC and LVS | clean | not judged: the run on route-probe had not finished its decks and LVS when these figures were taken | sign-off, route-probe | open |
+| LVS | clean | clean (SRAMs and pad cells as black boxes) | sign-off, route-probe | met on route-probe |
+| DRC | clean | not judged: the run on route-probe had not finished its decks when these figures were taken | sign-off, route-probe | open |
 | size | about 30,000 instances | 28,293 synthesized cells, 35,574 placed, 800,742 um2 of cells after routing | ci; route-probe | closed at synthesis |
 | die | 1.4 tall to wide, 53% start | 2248 x 3147 um (7.07 mm2), core 1528 x 2423 um, 54.7% after placement | floorplan check | closed at placement |
 | keep-out | 300 x 300 um north-east, top metals only | no cells, rows or shapes below TopMetal1 | floorplan check | closed at placement |
