@@ -172,9 +172,13 @@ design's wire length, and the run was stopped. The cause of that was not
 found. The stage now removes every signal wire after its edits and routes the
 design again from a fresh global route with the route stage's settings. On
 route-2 (commit 32c0fff) that routed clean: 23,011, 8,015, 6,795, 123 and 0
-violations, about 25 minutes, before its antenna rounds, which were still
-running when this record was written. Finishing, sign-off and the own checks
-on the ECO's database have not run.
+violations, about 25 minutes, and three antenna rounds (72, 7 and 1 nets)
+left no antenna violation. On its own extraction, read back as a SPEF, the
+result is worse than its start: setup -1.972 ns (TNS -70.8 ns) and hold
+-0.397 ns, against -1.121 ns and -0.896 ns before the edits. The repairs were
+made on the old wires, and the whole-design reroute gave the nets new ones,
+so timing has to be repaired again after that route. Finishing, sign-off and
+the own checks on the ECO's database have not run.
 
 TDO
 ---

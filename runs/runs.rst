@@ -163,11 +163,11 @@ and extraction. A record of each deciding run is in this folder.
      - backend-second-pass
    * - eco-3
      - 9ddfa7a, flow of 32c0fff on route-2
-     - ECO with a whole-design reroute, antenna rounds running
-     - -1.121 before (flow extraction)
-     - n/a
-     - -0.896 before
+     - ECO with a whole-design reroute
+     - -1.972 (flow extraction, -1.121 before)
+     - -70.84
+     - -0.397 (-0.896 before)
      - 0
-     - 0 before the antenna rounds
+     - 0, no antenna violation
      - n/a
      - backend-second-pass

@@ -23,9 +23,11 @@ from a clean checkout, the route stage of commit a5f08c6 reached zero router
 violations in five passes and antenna repair left none (run route-2,
 `runs/backend-second-pass.rst`). The ECO stage of commit 32c0fff, which
 routes the whole design again after its edits, then reached zero router
-violations on that database too (23,011, 8,015, 6,795, 123, 0), but was still
-in its antenna rounds when these figures were taken, so `make signoff` has not
-yet reached the GDS from a clean checkout. The full sign-off run stands on an earlier routed database of the
+violations on that database too (23,011, 8,015, 6,795, 123, 0) and left no
+antenna violation, but on its own extraction it ends at -1.972 ns of setup and
+-0.397 ns of hold, worse than before its edits (-1.121 ns and -0.896 ns).
+Finishing and sign-off have not run on it, so `make signoff` has not yet
+reached the GDS from a clean checkout. The full sign-off run stands on an earlier routed database of the
 same pass (run route-probe), whose clock tree and hold repair predate the last
 changes and which had no ECO. RTL freeze is not declared. Every known miss is
 listed in `signoff/pending`.
