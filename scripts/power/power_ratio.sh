@@ -116,16 +116,23 @@ done
 idle_line=$(grep -m1 "^POWER WINDOW" "$work/idle.sim.log")
 [[ $idle_line == *"spi_transactions 0 ingress_beats 0 egress_beats 0" ]] || fail "the idle window holds traffic"
 
+# OpenSTA's read_vcd stops with "Error: stoll" on the testbench's real
+# variables, so each run's VCD is cut to the chip's scope first
+for run in "${runs[@]}"; do
+  python3 scripts/power/vcd_chip.py "$work/$run.vcd" "$work/$run.chip.vcd" power_top.tb.dut \
+    || fail "no chip signals in the VCD of $run"
+done
+
 # Power of each run, three single-threaded sessions side by side.
 # POWER_SWAP=1 feeds the idle activity to the full-load run and the other way
 # round, and the check must then fail.
 vcd_of() {
   if [ -n "${POWER_SWAP:-}" ] && [ "$1" = idle ]; then
-    echo "$work/full_load.vcd"
+    echo "$work/full_load.chip.vcd"
   elif [ -n "${POWER_SWAP:-}" ] && [ "$1" = full_load ]; then
-    echo "$work/idle.vcd"
+    echo "$work/idle.chip.vcd"
   else
-    echo "$work/$1.vcd"
+    echo "$work/$1.chip.vcd"
   fi
 }
 # STA takes a clock pin's activity from the SDC's period, not from the VCD,
