@@ -37,7 +37,10 @@ for instance in top.each_inst():
     if instance.cell.name.startswith(("sg13g2_", "RM_IHPSG13_", "bondpad_")):
         cells.insert(instance.bbox())
 cells.merge()
-free = inside - cells.sized(um(2.0))
+# 5 um inside the seal ring's inner edge: at the die's chamfered corners the
+# ring's own Activ and implant layers reach inside it, and the first full DRC
+# run found GatPoly fill within 1.1 um of them there (GFil.d, 4 markers).
+free = inside.sized(-um(5.0)) - cells.sized(um(2.0))
 
 # Tiles of 5.8 um: a 5 um GatPoly square (the widest allowed, 0.8 um apart)
 # over a 4.6 um Activ square, which it overlaps by 0.2 um on every side.

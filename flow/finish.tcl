@@ -66,12 +66,16 @@ exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/sealring.py \
   -rd width=[expr {[$die dy] / double($dbu)}] -rd height=[expr {[$die dx] / double($dbu)}] \
   -rd input=$merged -rd output=$sealed >@ stdout 2>@ stderr
 
-# Metal fill from the kit's script. Its Activ and GatPoly step does not end
-# in reasonable time on a die this size, so those layers get our own fill.
+# Metal fill from the kit's script, with our own top-up of Metal2 and Metal3.
+# Its Activ and GatPoly step does not end in reasonable time on a die this
+# size, so those layers get our own fill.
 set metal_filled $flow_build/finish_metal_fill.gds
 exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/filler.py -rd no_activ \
   -rd output_file=$metal_filled $sealed >@ stdout 2>@ stderr
-exec $::env(PYTHON_EXE) flow/fill_activ.py --top [$block getName] --in $metal_filled \
+set topped_up $flow_build/finish_metal_topup.gds
+exec klayout -b -r flow/fill_topup.drc -rd input=$metal_filled -rd topcell=[$block getName] \
+  -rd output=$topped_up >@ stdout 2>@ stderr
+exec $::env(PYTHON_EXE) flow/fill_activ.py --top [$block getName] --in $topped_up \
   --out $flow_build/final.gds >@ stdout 2>@ stderr
 
 if {![file exists $flow_build/final.gds]} {

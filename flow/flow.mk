@@ -66,7 +66,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/scan_hold.odb FORCE
 	$(call flow_stamp,$@,$< flow/route.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/eco.odb FORCE
-	$(call flow_stamp,$@,$< flow/finish.tcl flow/stream.py flow/fill_activ.py flow/common.tcl)
+	$(call flow_stamp,$@,$< flow/finish.tcl flow/stream.py flow/fill_topup.drc flow/fill_activ.py flow/common.tcl)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb FORCE
 	$(call flow_stamp,$@,$< flow/eco.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
