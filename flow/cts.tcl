@@ -1,5 +1,6 @@
 # Skagit-QM clock tree: clk_core, ing_clk, eg_clk_div and tck trees, the TDO branch, setup repair
 source flow/common.tcl
+source flow/clock_fix.tcl
 set_thread_count [flow_threads]
 
 # One corner a session: with the fast corner loaded as well, the divided
@@ -19,9 +20,12 @@ set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_l
 set_dont_use [concat $dont_use_cells sg13g2_IOPad*]
 
 # Tree roots. The tree builder puts a net's first buffer at the middle of its
-# sinks, so the clock pads (weak p2c outputs), the coarse clock gates
+# sinks, so the clock pads (weak p2c outputs), the clock gates
 # (sg13g2_slgcp_1) and the test-mode clock muxes drove up to 0.45 pF of wire
-# to it, with 1.2 to 1.4 ns slews. Each gets a strong buffer beside it first.
+# to it, with 1.2 to 1.4 ns slews. Each gets a strong buffer beside it first,
+# every gate with more than eight registers too: an inferred gate drove its
+# subtree over 145 fF (0.77 ns, a late launch in the first sign-off run's
+# worst path).
 set root_master [[ord::get_db] findMaster sg13g2_buf_16]
 set core [$block getCoreArea]
 set roots 0
@@ -56,7 +60,7 @@ foreach port {clk_core ing_clk tck} {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match *.u_gate $name] && [[$inst getMaster] getName] eq $clock_gate_cell} {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
     drive_from_beside [$inst findITerm GCLK] [regsub -all {[.\[\]]} $name _] 9
   } elseif {[string match *u_clk_*_mux.u_mux $name]} {
     drive_from_beside [$inst findITerm X] [regsub -all {[.\[\]]} $name _]
@@ -81,6 +85,7 @@ clock_tree_synthesis \
   -distance_between_buffers 300 \
   -repair_clock_nets \
   -apply_ndr none
+puts "clock twins: [flow_twin_clock_drivers clock_twin]"
 
 # TDO branch: the inverter that gives the TDO register its falling edge is
 # taken off the tck tree and fed from the tck pad, beside the register. The
@@ -264,6 +269,15 @@ dict for {clock mean} $means {
 }
 puts "clock lift: $lifted leaves, $lift_cells delay cells, $topped topped up"
 
+# Leaf slews. Sign-off holds clock pins to 150 ps at the typical corner; the
+# first routed run had 37 pins over it, behind lift buffers and clock gates
+# driving long leaf nets. Leaves over 0.15 ns at the slow corner get a
+# stronger driver.
+lassign [flow_strengthen_clock_drivers clock_strong 0.15] upsized beside
+puts "clock drivers: $upsized upsized, $beside buffered"
+global_connect
+detailed_placement
+
 # Egress hold at the fast corner: the output pad falls faster than it rises,
 # so each egress bit gets two delay cells (about 0.6 ns there) ahead of its pad
 # on top of the tree's latency. Setup has about 8 ns to spare.
@@ -296,7 +310,14 @@ foreach port $egress_ports {
 global_connect
 detailed_placement
 
-# Setup repair at the slow corner
+# Setup repair at the slow corner. Sign-off holds every output without a
+# limit of its own to the kit Liberty's default of 0.3 pF, which OpenSTA does
+# not apply, so it is set for repair_design here, with the output pads' board
+# loads left alone. Slews are held to 1 ns (the Liberty allows 2.5): the
+# routed run's slowest paths ran through 1.5 to 2.5 ns slews on long nets.
+set_max_capacitance 0.3 [current_design]
+set_max_transition 1.0 [current_design]
+set_dont_touch [get_nets -of_objects [get_pins u_pads.*/pad]]
 estimate_parasitics -placement
 puts [format "before repair: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

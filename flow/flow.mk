@@ -54,7 +54,7 @@ $(FLOW_BUILD)/dft.stamp: $(FLOW_BUILD)/spread.odb FORCE
 	$(call flow_stamp,$@,$< flow/dft.tcl flow/common.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/dft.odb FORCE
-	$(call flow_stamp,$@,$< flow/cts.tcl flow/common.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/cts.tcl flow/clock_fix.tcl flow/common.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/hold.stamp: $(FLOW_BUILD)/cts.odb FORCE
 	$(call flow_stamp,$@,$< flow/hold.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
