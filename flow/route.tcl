@@ -19,6 +19,14 @@ set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]
 # session's repairs; sign-off times them one corner at a time.
 set_false_path -hold -to [get_clocks {eg_clk eg_clk_div}]
 
+# Sign-off holds every output without a limit of its own to the kit
+# Liberty's default of 0.3 pF, which OpenSTA does not apply; slews are held to
+# 1 ns for the repairs (the Liberty allows 2.5). The output pads' board loads
+# are left alone.
+set_max_capacitance 0.3 [current_design]
+set_max_transition 1.0 [current_design]
+set_dont_touch [get_nets -of_objects [get_pins u_pads.*/pad]]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -155,8 +163,12 @@ flow_check_supplies
 
 write_db $flow_build/route.odb
 
-# Timing on extracted wires, after the database is saved
+# Timing on extracted wires, after the database is saved. The extraction
+# reaches the timer only through a SPEF.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_build/route.spef
+read_spef $flow_build/route.spef
 set summary $flow_build/route.rpt
 set stream [open $summary w]
 puts $stream "overflow $overflow"
