@@ -1,6 +1,7 @@
 # Skagit-QM ECO round on the routed database: clock drivers and repairs on extracted wires, then the design routed again
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_fix.tcl
 set_thread_count [flow_threads]
 
 flow_read_corners
@@ -60,113 +61,24 @@ remove_fillers
 # sinks. A driver over 0.2 ns at the slow corner is made a sg13g2_buf_16, or
 # gets one beside it if it is not a buffer, and a driver of more than eight
 # sinks gets a twin that takes the half of them farther from it.
-set strong [[ord::get_db] findMaster sg13g2_buf_16]
-set core [$block getCoreArea]
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc net_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-set slow_clock_nets {}
-foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]]} continue
-  set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
-  if {![string is double -strict $slew] || $slew <= 0.2} continue
-  dict set slow_clock_nets [[[$inst findITerm CLK] getNet] getName] 1
-}
-set upsized 0
-set beside 0
-foreach name [dict keys $slow_clock_nets] {
-  set net [$block findNet $name]
-  set driver [net_driver $net]
-  if {$driver eq ""} continue
-  set inst [$driver getInst]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
-      $inst swapMaster $strong
-      incr upsized
-    }
-    continue
-  }
-  set loads [net_sinks $net]
-  set buffer [odb::dbInst_create $block $strong "clock_eco_buffer_$beside"]
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  set driven [odb::dbNet_create $block "clock_eco_buffer_${beside}_net"]
-  $driven setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $driven
-  foreach load $loads {
-    $load disconnect
-    $load connect $driven
-  }
-  incr beside
-}
-
-set twins 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [net_driver $net]
-  if {$driver eq ""} continue
-  set inst [$driver getInst]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set loads [net_sinks $net]
-  if {[llength $loads] <= 8} continue
-  lassign [$inst getLocation] x0 y0
-  set ranked {}
-  foreach load $loads {
-    lassign [[$load getInst] getLocation] x y
-    lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
-  }
-  set ranked [lsort -integer -index 0 $ranked]
-  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-  set twin [odb::dbInst_create $block [$inst getMaster] "clock_eco_twin_$twins"]
-  set xs {}
-  set ys {}
-  foreach item $far {
-    lassign [[[lindex $item 1] getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  $twin setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
-    [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  $twin setPlacementStatus PLACED
-  set driven [odb::dbNet_create $block "clock_eco_twin_${twins}_net"]
-  $driven setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm X] connect $driven
-  foreach item $far {
-    set load [lindex $item 1]
-    $load disconnect
-    $load connect $driven
-  }
-  incr twins
-}
+lassign [flow_strengthen_clock_drivers clock_eco_buffer 0.2] upsized beside
+set twins [flow_twin_clock_drivers clock_eco_twin]
 puts "clock drivers: $upsized upsized, $beside buffered, $twins twinned"
 global_connect
 
 # Capacitance and slew on the extracted wires, then setup and hold at both
 # corners. Sign-off reads the slow corner with maximum RC, about 11% over the
-# extraction used here, so setup keeps a margin.
+# extraction used here, so setup keeps a margin. A net that a repair creates
+# has no extracted wire, and the timer takes it as unloaded: on route-2 such
+# a buffer (sg13g2_buf_1) came to drive 438 fF once routed, and setup fell
+# from -0.12 ns at the repair to -1.97 ns after routing. Setup is therefore
+# repaired by sizing alone, on nets whose wires are known, and the route
+# stage's repairs at global route (0.3 pF, 1 ns slew) leave repair_design
+# little to buffer.
+set_max_transition 1.0 [current_design]
 repair_design
-# No buffer is removed: a removed buffer's nets merge, and their old wires
-# then end at pins that are gone (DRT-1010 in the router).
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 5
 set changed {}
 foreach inst [$block getInsts] {
@@ -238,19 +150,34 @@ if {[catch {check_placement} message]} {
   flow_fail "check_placement after filling: $message"
 }
 flow_check_supplies
-write_db $flow_build/eco.odb
+write_db $flow_build/eco_rerouted.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_build/eco.spef
 read_spef $flow_build/eco.spef
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $stream "cells_changed [llength $changed]"
 puts $stream "nets_rerouted $rerouted"
 puts $stream "router_violations $violations"
 puts $stream "antenna_violations $antenna_violations"
-puts $stream [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "setup_wns_ns %.3f" $setup_after]
 puts $stream [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $stream [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $stream [format "hold_wns_ns %.3f" $hold_after]
 puts $stream [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+# The rerouted design is kept only if it is clean and its worse slack is
+# better than the routed design's. The whole-design reroute has made setup
+# worse in every run so far (route-2 -1.121 to -1.972 ns, route-b -0.351 to
+# -1.083 ns), so the routed database usually goes on unchanged.
+if {$violations == 0 && $antenna_violations == 0 &&
+    min($setup_after, $hold_after) > min($setup_before, $hold_before)} {
+  file copy -force $flow_build/eco_rerouted.odb $flow_build/eco.odb
+  puts $stream "kept rerouted"
+} else {
+  file copy -force $flow_build/route.odb $flow_build/eco.odb
+  puts $stream "kept routed"
+}
 close $stream
 set stream [open $summary]
 puts [read $stream]

@@ -69,7 +69,7 @@ $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/eco.odb FORCE
 	$(call flow_stamp,$@,$< flow/finish.tcl flow/stream.py flow/fill_topup.drc flow/fill_activ.py flow/common.tcl)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb FORCE
-	$(call flow_stamp,$@,$< flow/eco.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/eco.tcl flow/clock_fix.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
 # Logs stay in build/flow; a failing stage prints the end of its log
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
