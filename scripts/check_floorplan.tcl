@@ -143,12 +143,33 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps $shape $kx0 $ky0 $kx1 $ky1]} {
+  if {$wire eq "NULL"} continue
+  # Routed wires, segment by segment. dbWire has no shape list in Tcl, so the
+  # wire is decoded: each path sets a layer, and consecutive points on it
+  # bound a segment.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+      set layer [[$decoder getLayer] getName]
+      continue
+    }
+    if {$opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} continue
+    lassign [$decoder getPoint] x y
+    if {$layer in $signal_layers} {
+      if {$previous eq ""} {
+        set previous [list $x $y]
+      }
+      lassign $previous px py
+      if {min($x, $px) < $kx1 && max($x, $px) > $kx0 && min($y, $py) < $ky1 && max($y, $py) > $ky0} {
         incr shapes
       }
     }
+    set previous [list $x $y]
   }
 }
 judge [expr {$shapes == 0}] "keep-out metal" "$shapes shapes on Metal1 to Metal5 inside the keep-out"
@@ -320,8 +341,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] && $layer ni $signal_layers} {
       incr high
     }
   }
