@@ -171,3 +171,43 @@ and extraction. A record of each deciding run is in this folder.
      - 0, no antenna violation
      - n/a
      - backend-second-pass
+   * - full-1
+     - 9ddfa7a, clean checkout of e41870a, ``make signoff``
+     - every stage to the GDS, full sign-off, own checks
+     - -2.687 (sign-off)
+     - -146.4 (sign-off)
+     - -0.688 (sign-off; scan -1.216)
+     - 0
+     - 0, no antenna violation; decks: see record
+     - n/a
+     - backend-third-pass
+   * - route-a
+     - 9ddfa7a, flow of 4288363 with lift to the 95th percentile, no twins
+     - detailed route
+     - -0.361 (flow extraction)
+     - -4.43
+     - -0.128
+     - 0
+     - 0, 1 antenna violation
+     - 875,769
+     - backend-third-pass
+   * - route-b
+     - 9ddfa7a, flow of 4288363 without the tree's twins and leaf drivers
+     - detailed route, sign-off of its timing
+     - -0.351 (flow extraction); -0.934 (sign-off)
+     - -5.88; -41.6 (sign-off)
+     - -0.295; -0.172 fast (sign-off; scan -0.861)
+     - 0
+     - 0, no antenna violation
+     - 832,830
+     - backend-third-pass
+   * - eco-4
+     - 9ddfa7a, ECO of 4288363 on route-b
+     - ECO with a whole-design reroute
+     - -1.083 (flow extraction, -0.351 before)
+     - -7.97
+     - -0.287 (-0.295 before)
+     - 0
+     - 0, no antenna violation
+     - n/a
+     - backend-third-pass
