@@ -181,8 +181,10 @@ has 111 clock gates among its sinks, and 99 of them are gates that Yosys
 inferred for registers with an enable that sit outside the units' coarse
 gates (36 in u_banks, 21 in u_enqueue, 7 each in u_spi and u_frag, and the
 top level's event and status registers), so the trunk to all of them runs in
-every cycle. On the synthesized netlist, which has no tree, the ratios had
-read 13.5% and 37.7%. Meeting the limits needs those registers behind coarse
+every cycle. On route-b's final netlist and SPEF the check gives the same
+ratios (3.80, 7.33 and 16.19 mW), and with the idle and full-load activities
+swapped it fails, as it must. On the synthesized netlist, which has no
+tree, they had read 13.5% and 37.7%. Meeting the limits needs those registers behind coarse
 gates that close at idle, which is an RTL change.
 
 Fill
@@ -217,7 +219,7 @@ Sign-off timing on route-b
 Route-b's database, unchanged by any ECO (the ECO's guard would have kept it),
 was written out by the finishing stage of 7ca13ff (netlist, SPEF and
 database), and sign-off judged its timing alone (``signoff run --only
-timing``), with the slow corner's RC at 1.12 times the nominal extraction that
+timing`` and ``--only clocks``), with the slow corner's RC at 1.12 times the nominal extraction that
 the flow reads::
 
   setup/func/slow    -0.934 ns  u_frag.segment_read_flow[3] to u_frag.backlog[959], 82 endpoints, TNS -41.6 ns
@@ -230,6 +232,9 @@ the flow reads::
                       muxes and SRAM enables (5.1 ns), which repair skips because the
                       net is constant under case analysis
   fanout              9 clock buffers with 16 sinks (the committed tree twins them)
+  clock-pin slew      411 ps at the typical corner on 42 pins (u_banks.free_ren_q)
+  port skew           ing_clk 0.654 ns against 0.5 ns (18 of 21 port registers);
+                      scan mode passes
 
 Against full-1, setup improved by 1.75 ns and the func hold at the slow
 corner passes. The flow's own figure (-0.351 ns, nominal extraction) is
@@ -245,6 +250,9 @@ What is left
 * Hold at the chains' first flops: the scan inputs need their hold repair on
   routed wires, in scan mode.
 * test_mode's select net needs a buffer tree that repair can see.
+* Clocks: the ingress registers on port paths need a tighter lift than the
+  core's (0.5 ns of port skew), and the leaves over 150 ps at the typical
+  corner need their drivers judged on routed wires.
 * TDO: 0.12 ns short after two attempts (the buffer beside the tck pad and
   the 30 mA pad). The third, a latch transparent while TCK is low instead of
   the inverter and flop, has not been tried.

@@ -50,9 +50,9 @@ uses ideal clocks and is an estimate.
 | bench on the netlist | every run, BIST included | gatesim passes (24 of 24 items) | sign-off, full-1 | met on full-1 |
 | flops behind clock gates | at least 92% | 97.34% of 6,131 flops | `make gate-coverage`, full-1 | met |
 | no SRAM enabled while idle | none | wrapper assertions never fired in 12 runs | bench | closed at RTL |
-| idle and 25% load power | at most 15% and 40% of full load | 23.5% and 45.3% on the route-probe netlist and SPEF; the check could not read full-1's VCD (fixed in 33be1ee) | `make power-ratio` | open |
+| idle and 25% load power | at most 15% and 40% of full load | 23.5% and 45.3% on route-b's final netlist and SPEF (and on route-probe's); the check could not read full-1's VCD (fixed in 33be1ee) | `make power-ratio` | open |
 | static IR drop | at most 1.6% at full-load power | passes, six pads per rail | sign-off, full-1 | met on full-1 |
-| clocks | 150 ps pin slew, port skew | 315 ps on 41 pins at the typical corner; port skew 1.258 ns against 1.2 ns (scan), 0.652 ns against 0.5 ns (ing_clk) | sign-off, full-1 | open |
+| clocks | 150 ps pin slew, port skew | full-1: 315 ps on 41 pins at the typical corner; port skew 1.258 ns against 1.2 ns (scan), 0.652 ns against 0.5 ns (ing_clk); route-b: scan port skew passes, 411 ps on 42 pins, ing_clk 0.654 ns | sign-off | open |
 | electrical | Liberty and SDC limits | 117 outputs over their capacitance limit, 107 pins over 2.5 ns of slew (route-b: 73 and 40); 9 clock buffers with 16 sinks on route-b | sign-off | open |
 | routing | clean | 0 router and 0 antenna violations | sign-off, full-1; route-b | met |
 | LVS | clean | clean (SRAMs and pad cells as black boxes) | sign-off, full-1 | met on full-1 |
