@@ -213,6 +213,12 @@ the old GDS and none on the new one. The top-up took 35 minutes on a loaded
 machine. In KLayout's tiled mode it took 12 minutes but placed no fill, so it
 runs in deep mode.
 
+The finishing stage of 7ca13ff then ran end to end on route-b's database
+(49 minutes, 33 of them in the top-up). The same queries on its GDS read
+27.64% and 28.29% of Metal2 and 30.81% of Metal3 in the three windows, with
+no spacing or width error in the new fill, and no GatPoly fill within 1.1 um
+of the seal ring's layers at the corners.
+
 Sign-off timing on route-b
 --------------------------
 
