@@ -219,6 +219,19 @@ The finishing stage of 7ca13ff then ran end to end on route-b's database
 no spacing or width error in the new fill, and no GatPoly fill within 1.1 um
 of the seal ring's layers at the corners.
 
+Sign-off's DRC on that GDS (``signoff run --only drc``, 76 minutes on 8
+threads) no longer finds GFil.d, M2Fil.h or M3Fil.h; the density deck reports
+nothing. It finds a new miss in the top-up::
+
+  metal3_filler_Offgrid  4,724 markers, e.g. at (2045.26, 2953.73)
+
+The top-up fills each gap from an origin of its own (``multi_origin``), which
+puts squares off the 5 nm drawing grid. A fill from the global origin keeps
+every square on the grid, since its 1.42 um step and 1 um square are
+multiples of 5 nm; its coverage in the three windows has yet to be measured.
+The 903 markers where a bond pad meets its I/O cell are inside black boxes
+and not counted, as in full-1.
+
 Sign-off timing on route-b
 --------------------------
 
@@ -263,5 +276,7 @@ What is left
   the 30 mA pad). The third, a latch transparent while TCK is low instead of
   the inverter and flop, has not been tried.
 * Idle power: an RTL change (coarse gates ahead of the inferred ones).
+* Fill: the top-up from the global origin, so that its squares stay on the
+  5 nm grid.
 * The committed clock tree, the ECO's guard, the fill top-up and the
   corner clearance have not yet been through a full run together.
