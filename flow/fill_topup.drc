@@ -25,7 +25,9 @@ end
   blocked += input(number, 23) + input(number, 24) + no_metal_fill + trans.sized(1.0)
   room = inside - blocked
   pattern = fill_pattern("SKAGIT_#{name.upcase}_TOPUP").shape(number, 22, box(0.0, 0.0, 1.0, 1.0))
-  room.fill(pattern, hstep(1.42), vstep(1.42), multi_origin)
+  # From the global origin: a separate origin in each gap put squares off
+  # the 5 nm grid (metal3_filler_Offgrid, 4,724 markers on route-b)
+  room.fill(pattern, hstep(1.42), vstep(1.42))
   log("fill_topup: #{name} done")
 end
 

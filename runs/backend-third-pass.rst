@@ -226,9 +226,13 @@ nothing. It finds a new miss in the top-up::
   metal3_filler_Offgrid  4,724 markers, e.g. at (2045.26, 2953.73)
 
 The top-up fills each gap from an origin of its own (``multi_origin``), which
-puts squares off the 5 nm drawing grid. A fill from the global origin keeps
-every square on the grid, since its 1.42 um step and 1 um square are
-multiples of 5 nm; its coverage in the three windows has yet to be measured.
+puts squares off the 5 nm drawing grid. The top-up now fills from the global origin,
+so every square is on the grid (its 1.42 um step and 1 um square are
+multiples of 5 nm). Run on route-b's metal-filled GDS it took 14 minutes; by
+region queries the three windows read 25.79% and 26.80% of Metal2 and 28.21%
+of Metal3, and no Metal2 or Metal3 fill shape is off the 5 nm grid, where the
+same query finds 1,181 on the GDS that sign-off judged. The decks have not
+run on it.
 The 903 markers where a bond pad meets its I/O cell are inside black boxes
 and not counted, as in full-1.
 
@@ -276,7 +280,7 @@ What is left
   the 30 mA pad). The third, a latch transparent while TCK is low instead of
   the inverter and flop, has not been tried.
 * Idle power: an RTL change (coarse gates ahead of the inferred ones).
-* Fill: the top-up from the global origin, so that its squares stay on the
-  5 nm grid.
+* Fill: the decks on a GDS with the top-up from the global origin, whose
+  Metal2 coverage is 0.8 points over the limit in the worst window.
 * The committed clock tree, the ECO's guard, the fill top-up and the
   corner clearance have not yet been through a full run together.

@@ -56,7 +56,7 @@ uses ideal clocks and is an estimate.
 | electrical | Liberty and SDC limits | 117 outputs over their capacitance limit, 107 pins over 2.5 ns of slew (route-b: 73 and 40); 9 clock buffers with 16 sinks on route-b | sign-off | open |
 | routing | clean | 0 router and 0 antenna violations | sign-off, full-1; route-b | met |
 | LVS | clean | clean (SRAMs and pad cells as black boxes) | sign-off, full-1 | met on full-1 |
-| DRC | clean | full-1: 3 of 6 items, GFil.d at the 4 die corners, Metal2 and Metal3 coverage in 3 windows over the SRAM column (23.35% to 24.64% against 25%); route-b with the fill of 7ca13ff: those pass, and 4,724 Metal3 top-up squares are off the 5 nm grid | sign-off | open |
+| DRC | clean | full-1: 3 of 6 items, GFil.d at the 4 die corners, Metal2 and Metal3 coverage in 3 windows over the SRAM column (23.35% to 24.64% against 25%); route-b with the fill of 7ca13ff: those pass, and 4,724 Metal3 top-up squares are off the 5 nm grid, which the top-up from the global origin (not yet through the decks) avoids | sign-off | open |
 | size | about 30,000 instances | 28,346 synthesized cells, 815,025 um2 of cells after routing | sign-off, full-1 | closed at synthesis |
 | die | 1.4 tall to wide, 53% start | 2248 x 3147 um (7.07 mm2), core 1528 x 2423 um, 54.2% at the floorplan | floorplan check, full-1 | closed at placement |
 | keep-out | 300 x 300 um north-east, top metals only | no cells, rows or routed wires below TopMetal1 in final.odb; fill in the GDS not checked | `make check-final` on full-1's database | met in the database |
