@@ -598,19 +598,28 @@ TAP state.
    * - unit
      - coarse gate open while
    * - u_ingress
-     - a message is being received, or a FIFO entry is written
+     - a message is being received, or a FIFO entry is written; on clk_core,
+       an entry waits, or a head or grant is popped
    * - u_enqueue
-     - a frame, grant or abort walk is in progress
+     - a frame word, grant pop, commit, context access, snapshot or abort walk
+       is in hand, or a status register has a new value to take
    * - u_banks
      - a read, a buffered write or a link or free-list access is in flight
+   * - SRAM wrappers
+     - the macro has an enable high, or read data is to be captured
    * - u_frag
      - a grant is held, a walk runs or a segment's reads are outstanding
    * - u_aligner
      - a header or data word is held, or a segment is on the egress
    * - u_spi
-     - spi_cs_n is low, as seen through its synchroniser
+     - spi_cs_n is low, as seen through its synchroniser; the configuration
+       and counter registers open for a write or an event only
    * - u_mbist_g0 to g3
-     - the group's run is in progress
+     - a start request is seen, or the group's run is in progress
+
+Registers outside these gates would keep the clock tree's trunk running at
+idle, so every register of a unit sits behind its unit's coarse gate, and the
+fine gates that synthesis adds hang below it.
 
 Idle
 ~~~~

@@ -137,6 +137,17 @@ proc flow_strict_queries {} {
   }
 }
 
+# Electrical repair. test_mode is held by case analysis in every flow
+# session, and repair_design leaves a constant net alone, so its net once
+# drove the SRAM wrappers and egress muxes across the die from a
+# sg13g2_buf_1 at 5.1 ns of slew in run route-b, over sign-off's limit. The
+# case is lifted for the repair and set back to the functional value.
+proc flow_repair_design {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 proc flow_read_sdc {path} {
   flow_strict_queries
   if {[catch {read_sdc $path} message]} {

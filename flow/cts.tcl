@@ -321,7 +321,7 @@ set_dont_touch [get_nets -of_objects [get_pins u_pads.*/pad]]
 estimate_parasitics -placement
 puts [format "before repair: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_design
+flow_repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_connect
 

@@ -308,7 +308,7 @@ puts "tie cells: $ties_before before sharing, $ties_after after"
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_design
+flow_repair_design
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -76,7 +76,7 @@ global_connect
 # stage's repairs at global route (0.3 pF, 1 ns slew) leave repair_design
 # little to buffer.
 set_max_transition 1.0 [current_design]
-repair_design
+flow_repair_design
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 5

@@ -100,7 +100,7 @@ puts [format "global route: setup %.3f ns, hold %.3f ns" \
 # Wire delay now known: repair what the global route shows, then route the
 # changed nets again
 global_route -start_incremental
-repair_design
+flow_repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 # Hold at both corners: the branches' latencies grow with the corner, so a
 # few skew-bound paths miss at the slow one too. Hold cells kept 0.2 ns of

@@ -22,6 +22,37 @@ puts [format "before repair: hold %.3f ns" $hold_before]
 # between them. Functional timing cuts those crossings, so shift and capture
 # get their own hold repair here. The same margin as in the functional mode.
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.8 -max_buffer_percent 25
+
+# Chain heads. Each scan input reaches its chain's first flop from the pad,
+# and that flop sits behind the core's gates, whose routed latency came out
+# later than this stage's estimate: scan hold read -1.216 ns (full-1) and
+# -0.861 ns (route-b) there at sign-off, after 0.05 ns here. Delay cells go
+# ahead of each first flop's scan input until its hold slack is 1.0 ns; the
+# 40 ns shift period has room for them, and the functional mode does not use
+# the path.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set stream [open $flow_build/scan_chains.txt]
+set chain_lines [split [read $stream] \n]
+close $stream
+set head_delays 0
+for {set line 0} {$line < [llength $chain_lines]} {incr line} {
+  if {![regexp {^chain (\d+) } [lindex $chain_lines $line] -> chain]} continue
+  set head [string trim [lindex $chain_lines [expr {$line + 1}]]]
+  set flop [$block findInst $head]
+  if {$flop eq "NULL"} {
+    flow_fail "no first flop $head on chain $chain"
+  }
+  set pin [get_pins "$head/SCD"]
+  lassign [$flop getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  for {set step 0} {$step < 8 && [get_property $pin slack_min] < 1.0} {incr step} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
+      -buffer_name scan_head_delay_${chain}_$step -net_name scan_head_delay_${chain}_${step}_net
+    estimate_parasitics -placement
+    incr head_delays
+  }
+  puts [format "chain %d head %s: %d delay cells, hold slack %.3f ns" $chain $head $step [get_property $pin slack_min]]
+}
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
@@ -47,6 +78,7 @@ puts $stream [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd 
 puts $stream [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts $stream [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $stream "hold_buffers $buffers"
+puts $stream "chain_head_delays $head_delays"
 puts $stream [format "standard_cell_area_um2 %.0f" [flow_logic_area_um2]]
 close $stream
 report_checks -path_delay min -group_path_count 1 -format end >> $summary

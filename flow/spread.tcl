@@ -62,7 +62,7 @@ $tdo_register setLocation [expr {max([$core xMin], ([$pad_box xMin] + [$pad_box 
   [expr {[$core yMax] - 2 * [[$tdo_register getMaster] getHeight]}]
 
 estimate_parasitics -placement
-repair_design
+flow_repair_design
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -79,9 +79,11 @@ module skagit_banks
     .gclk(clk_buffer)
   );
 
+  // A bank's write buffer and macro enable change only with a request, a
+  // buffered write or an enable to drop
   skagit_cg u_cg_bank (
     .clk(clk),
-    .enable(bank_write_valid | bank_read_valid | (|buffer_valid)),
+    .enable(bank_write_valid | bank_read_valid | (|buffer_valid) | (|bank_men_q)),
     .scan_en(scan_en),
     .gclk(clk_bank)
   );
@@ -115,7 +117,7 @@ module skagit_banks
     assign bank_write_now[b] = ~read_hit[b] & (buffer_valid[b] | write_hit[b]);
     assign buffer_load[b] = write_hit[b] & read_hit[b];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_bank or negedge rst_n) begin
       if (!rst_n) begin
         buffer_valid[b] <= 1'b0;
       end else if (buffer_load[b] | buffer_drain[b]) begin
@@ -131,7 +133,7 @@ module skagit_banks
     end
 
     // Macro inputs
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_bank or negedge rst_n) begin
       if (!rst_n) begin
         bank_men_q[b] <= 1'b0;
       end else begin
@@ -169,28 +171,28 @@ module skagit_banks
   end
 
   skagit_sram_1p #(.WORDS(NUM_CELLS), .BITS(64)) u_bank0 (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .men(bank_men_q[0]), .wen(bank_wen_q[0]), .ren(bank_ren_q[0]),
     .addr(bank_addr_q[0]), .din(bank_din_q[0]), .dout_q(bank_dout[0]),
     .bist(bist_g0), .bist_mismatch(mismatch_g0[0])
   );
 
   skagit_sram_1p #(.WORDS(NUM_CELLS), .BITS(64)) u_bank1 (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .men(bank_men_q[1]), .wen(bank_wen_q[1]), .ren(bank_ren_q[1]),
     .addr(bank_addr_q[1]), .din(bank_din_q[1]), .dout_q(bank_dout[1]),
     .bist(bist_g0), .bist_mismatch(mismatch_g0[1])
   );
 
   skagit_sram_1p #(.WORDS(NUM_CELLS), .BITS(64)) u_bank2 (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .men(bank_men_q[2]), .wen(bank_wen_q[2]), .ren(bank_ren_q[2]),
     .addr(bank_addr_q[2]), .din(bank_din_q[2]), .dout_q(bank_dout[2]),
     .bist(bist_g0), .bist_mismatch(mismatch_g0[2])
   );
 
   skagit_sram_1p #(.WORDS(NUM_CELLS), .BITS(64)) u_bank3 (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .men(bank_men_q[3]), .wen(bank_wen_q[3]), .ren(bank_ren_q[3]),
     .addr(bank_addr_q[3]), .din(bank_din_q[3]), .dout_q(bank_dout[3]),
     .bist(bist_g0), .bist_mismatch(mismatch_g0[3])
@@ -256,7 +258,18 @@ module skagit_banks
   assign link_read_ack[2] = link_read_req[2] & ~(|link_read_req[1:0]) & ~link_write_req;
   assign link_access = (|link_read_req) | link_write_req;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The link port's registers change only with a request, a read in flight
+  // or an enable to drop
+  logic clk_link;
+
+  skagit_cg u_cg_link (
+    .clk(clk),
+    .enable(link_access | link_men_q | (|link_read_1) | (|link_read_2) | (|link_read_valid)),
+    .scan_en(scan_en),
+    .gclk(clk_link)
+  );
+
+  always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       link_men_q <= 1'b0;
       link_read_1 <= 3'b000;
@@ -278,7 +291,7 @@ module skagit_banks
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_link) begin
     if (link_access) begin
       link_wen_q <= link_write_ack;
       link_ren_q <= ~link_write_ack;
@@ -298,7 +311,7 @@ module skagit_banks
   end
 
   skagit_sram_1p #(.WORDS(NUM_CELLS), .BITS(16)) u_link (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .men(link_men_q), .wen(link_wen_q), .ren(link_ren_q),
     .addr(link_addr_q), .din(link_din_q), .dout_q(link_dout),
     .bist(bist_g1), .bist_mismatch(mismatch_g1[0])
@@ -339,7 +352,18 @@ module skagit_banks
   assign refill_read = refill_need & ~fresh_left & (list_count != 0) & ~push_any;
   assign push_cell = free_push_ack[0] ? free_push_cell[0] : free_push_cell[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The free list's registers change only with a clear, a refill, a push, a
+  // take, a read in flight or an enable to drop
+  logic clk_free;
+
+  skagit_cg u_cg_free (
+    .clk(clk),
+    .enable(clear | refill_fresh | refill_read | push_any | alloc_take | refill_1 | refill_2 | refill_3 | free_men_q),
+    .scan_en(scan_en),
+    .gclk(clk_free)
+  );
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       fresh_cell <= (CELL_BITS + 1)'(NUM_FLOWS);
       list_head <= '0;
@@ -398,7 +422,7 @@ module skagit_banks
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (refill_fresh) begin
       alloc_cell <= fresh_cell[CELL_BITS-1:0];
     end else if (refill_3) begin
@@ -415,7 +439,7 @@ module skagit_banks
   end
 
   skagit_sram_1p #(.WORDS(NUM_CELLS), .BITS(16)) u_free (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .men(free_men_q), .wen(free_wen_q), .ren(free_ren_q),
     .addr(free_addr_q), .din({6'b000000, free_din_q}), .dout_q(free_dout),
     .bist(bist_g1), .bist_mismatch(mismatch_g1[1])

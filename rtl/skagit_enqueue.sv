@@ -102,7 +102,9 @@ module skagit_enqueue
   frame_state_t state;
   walk_state_t walk_state;
 
-  // Frame registers behind a coarse gate
+  // The frame registers are behind a coarse gate of their own, and the
+  // unit's other registers behind one for the whole unit
+  logic clk_unit;
   logic clk_frame;
 
   // The frame registers load only with an entry at the FIFO head, or in the
@@ -124,7 +126,7 @@ module skagit_enqueue
   logic [63:0] ctx_dout;
 
   skagit_sram_1p #(.WORDS(64), .BITS(64)) u_ctx_tail (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .men(ctx_men_q), .wen(ctx_wen_q), .ren(ctx_ren_q),
     .addr(ctx_addr_q), .din(ctx_din_q), .dout_q(ctx_dout),
     .bist(bist_g2), .bist_mismatch(mismatch_tail)
@@ -243,7 +245,7 @@ module skagit_enqueue
   assign frame_pop = tag_take | word_drop | word_store | (admitted & entry_abort) | discard_pop;
 
   // Frame state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       state <= FRAME_IDLE;
     end else begin
@@ -328,7 +330,7 @@ module skagit_enqueue
   end
 
   // Bank writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       bank_write_valid <= 1'b0;
     end else begin
@@ -349,7 +351,7 @@ module skagit_enqueue
   end
 
   // Link write of each closed cell, or of a walk's last cell to extend the walk
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       link_write_req <= 1'b0;
     end else if (alloc_take | walk_extend | link_write_ack) begin
@@ -377,7 +379,7 @@ module skagit_enqueue
 
   assign commit_fire = commit_pending & ~commit_link_wait & bank_write_idle & ~bank_write_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       commit_link_wait <= 1'b0;
@@ -404,7 +406,13 @@ module skagit_enqueue
   end
 
   // Reservations
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [FREE_BITS-1:0] unreserved_next;
+  logic xoff_next;
+
+  assign unreserved_next = free_cells - reserved;
+  assign xoff_next = ~enable | ~ingress_ready | (unreserved_q < 11'(XOFF_CELLS));
+
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
       unreserved_q <= '0;
@@ -417,11 +425,11 @@ module skagit_enqueue
       end else if (release_now) begin
         reserved <= reserved - 11'(cells_left);
       end
-      if ((free_cells - reserved) != unreserved_q) begin
-        unreserved_q <= free_cells - reserved;
+      if (unreserved_next != unreserved_q) begin
+        unreserved_q <= unreserved_next;
       end
-      if ((~enable | ~ingress_ready | (unreserved_q < 11'(XOFF_CELLS))) != ing_xoff) begin
-        ing_xoff <= ~enable | ~ingress_ready | (unreserved_q < 11'(XOFF_CELLS));
+      if (xoff_next != ing_xoff) begin
+        ing_xoff <= xoff_next;
       end
     end
   end
@@ -442,7 +450,7 @@ module skagit_enqueue
   assign snapshot_read = snapshot_pending & ~snapshot_zero & ~frame_done & ~admit;
   assign ctx_access = frame_done | admit | snapshot_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       ctx_men_q <= 1'b0;
       flow_valid <= '0;
@@ -458,7 +466,7 @@ module skagit_enqueue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (ctx_access) begin
       ctx_wen_q <= frame_done;
       ctx_ren_q <= ~frame_done;
@@ -474,7 +482,7 @@ module skagit_enqueue
   end
 
   // Per-flow snapshot for the SPI
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_pending <= 1'b0;
       snapshot_1 <= 1'b0;
@@ -496,13 +504,13 @@ module skagit_enqueue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (flow_select_strobe) begin
       snapshot_flow <= flow_select;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       flow_frames_in <= 16'd0;
       flow_bytes_in <= 32'd0;
@@ -525,7 +533,7 @@ module skagit_enqueue
   assign free_push_req = (walk_state == WALK_PUSH) | (walk_state == WALK_LAST);
   assign free_push_cell = walk_cell;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       walk_state <= WALK_IDLE;
       walk_next_valid <= 1'b0;
@@ -570,7 +578,7 @@ module skagit_enqueue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (walk_start) begin
       walk_cell <= second_cell;
     end else if ((walk_state == WALK_NEXT) & walk_next_valid) begin
@@ -588,7 +596,7 @@ module skagit_enqueue
   logic [7:0] resolved;
   logic grant_ok;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       tag_count <= '0;
     end else if (ingress_hold) begin
@@ -616,7 +624,7 @@ module skagit_enqueue
                     & (grant_entry.bytes >= 16'(MIN_GRANT_BYTES))
                     & (grant_entry.bytes <= 16'(MAX_GRANT_BYTES));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       gq_push <= 1'b0;
     end else begin
@@ -626,7 +634,7 @@ module skagit_enqueue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (grant_pop & grant_ok) begin
       gq_flow <= grant_entry.flow[FLOW_BITS-1:0];
       gq_bytes <= grant_entry.bytes[GRANT_BITS-1:0];
@@ -634,7 +642,7 @@ module skagit_enqueue
   end
 
   // Events
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       event_frame_in <= 1'b0;
       event_drop_room <= 1'b0;
@@ -661,6 +669,25 @@ module skagit_enqueue
       end
     end
   end
+
+  // The unit's clock runs while a frame, a grant, a commit, a context access,
+  // a snapshot or an abort walk is in hand, while a status register has a new
+  // value to take, and for one cycle to drop each event and request. A frame
+  // waiting for its next word leaves it stopped, since in FRAME_STORE only a
+  // word or the ingress hold moves the state, and so does a grant waiting for
+  // the frames ahead of it.
+  skagit_cg u_cg_unit (
+    .clk(clk),
+    .enable(frame_valid | ((state != FRAME_IDLE) & ((state != FRAME_STORE) | ingress_hold))
+            | bank_write_valid | link_write_req
+            | commit_pending | commit_valid | (unreserved_next != unreserved_q) | (xoff_next != ing_xoff)
+            | ctx_men_q | clear | flow_select_strobe | snapshot_pending | snapshot_1 | snapshot_2 | snapshot_3
+            | (walk_state != WALK_IDLE) | link_read_valid | (ingress_hold & (tag_count != 8'd0))
+            | grant_pop | gq_push | event_frame_in | event_drop_room | event_drop_length | event_drop_off
+            | event_abort | event_grant_invalid),
+    .scan_en(scan_en),
+    .gclk(clk_unit)
+  );
 
   assign idle = (state == FRAME_IDLE)
                 & (walk_state == WALK_IDLE)

@@ -191,7 +191,7 @@ module skagit_frag
   end
 
   skagit_sram_2p u_grantq (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .write_men(write_valid), .write_addr(write_addr),
     .write_data({{(32 - GRANT_BITS - FLOW_BITS){1'b0}}, write_flow, write_bytes}),
     .read_men(queue_read), .read_addr(queue_read_addr), .dout_q(queue_dout),
@@ -259,7 +259,7 @@ module skagit_frag
   end
 
   skagit_sram_1p #(.WORDS(NUM_FLOWS), .BITS(64)) u_ctx_head (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(scan_en), .test_mode(test_mode), .chip_idle(chip_idle),
     .men(context_men), .wen(context_wen), .ren(context_ren),
     .addr(context_addr), .din(context_din), .dout_q(context_dout),
     .bist(bist_g2), .bist_mismatch(mismatch_head)
@@ -350,7 +350,8 @@ module skagit_frag
     if ((commit_valid ? commit_flow : flow_select) != commit_read_flow) begin
       commit_read_flow <= commit_valid ? commit_flow : flow_select;
     end
-    if (~commit_q) begin
+    // Loaded only with a new value, so that an idle chip does not clock it
+    if (~commit_q & (commit_read != flow_backlog)) begin
       flow_backlog <= commit_read;
     end
   end

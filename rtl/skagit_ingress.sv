@@ -251,7 +251,18 @@ module skagit_ingress
 
   assign frame_load = (frame_write_sync != frame_read_gray) & (~frame_valid | frame_pop);
 
-  always_ff @(posedge clk or negedge fifo_rst_n) begin
+  // The read side's registers change only with an entry waiting, a head to
+  // pop or a grant to pop, and are clocked only then
+  logic read_clk;
+
+  skagit_cg u_read_cg (
+    .clk(clk),
+    .enable((frame_write_sync != frame_read_gray) | frame_valid | grant_pop),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
       frame_read_bin <= '0;
       frame_read_gray <= '0;
@@ -267,13 +278,13 @@ module skagit_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (frame_load) begin
       frame_entry <= {frame_kind[read_slot], frame_last[read_slot], frame_last_bytes_m1[read_slot], frame_data[read_slot]};
     end
   end
 
-  always_ff @(posedge clk or negedge fifo_rst_n) begin
+  always_ff @(posedge read_clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
       grant_read_bin <= '0;
       grant_read_gray <= '0;

@@ -42,7 +42,18 @@ module skagit_mbist
     .q(start_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The request registers change only with a new synchroniser value or a
+  // pending request, and are clocked only then
+  logic start_clk;
+
+  skagit_cg u_start_cg (
+    .clk(clk),
+    .enable((start_sync != start_q) | pending),
+    .scan_en(scan_en),
+    .gclk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b1;
     end else begin
@@ -52,7 +63,7 @@ module skagit_mbist
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else if (start) begin

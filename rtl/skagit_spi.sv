@@ -100,7 +100,12 @@ module skagit_spi
   logic sclk_rise;
   logic sclk_fall;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The serial engine's clock runs while spi_cs_n is low, while spi_sclk has
+  // an edge to take, while a register holds a value to drop, and while the
+  // interrupt output has a new value to take
+  logic serial_clk;
+
+  always_ff @(posedge serial_clk or negedge rst_n) begin
     if (!rst_n) begin
       sclk_q <= 1'b0;
     end else begin
@@ -127,7 +132,7 @@ module skagit_spi
   logic [6:0] write_address;
   logic [15:0] write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge serial_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_count <= 5'd0;
     end else if (cs_n_sync) begin
@@ -137,13 +142,13 @@ module skagit_spi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge serial_clk) begin
     if (sclk_rise) begin
       command <= {command[22:0], mosi_sync};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge serial_clk or negedge rst_n) begin
     if (!rst_n) begin
       address_ready <= 1'b0;
       last_bit <= 1'b0;
@@ -162,7 +167,7 @@ module skagit_spi
   assign write_data = command[15:0];
 
   // Read data leaves after falling edges from the ninth bit on
-  always_ff @(posedge clk) begin
+  always_ff @(posedge serial_clk) begin
     if (address_ready) begin
       read_shift <= read_value;
     end else if (sclk_fall) begin
@@ -170,7 +175,7 @@ module skagit_spi
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge serial_clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_miso <= 1'b0;
     end else if (cs_n_sync) begin
@@ -216,7 +221,7 @@ module skagit_spi
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge serial_clk or negedge rst_n) begin
     if (!rst_n) begin
       flow_select_strobe <= 1'b0;
     end else begin
@@ -232,6 +237,7 @@ module skagit_spi
   logic count_clk;
   logic [NUM_COUNTERS-1:0][15:0] counter;
   logic [3:0] irq_status;
+  logic irq_next;
 
   assign events = {event_segment, event_grant_drop, event_grant_in, event_abort,
                    event_drop_off, event_drop_length, event_drop_room, event_frame_in};
@@ -278,15 +284,25 @@ module skagit_spi
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge serial_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_n <= 1'b1;
     end else begin
-      if ((~|(irq_status & irq_enable)) != irq_n) begin
-        irq_n <= ~|(irq_status & irq_enable);
+      if (irq_next != irq_n) begin
+        irq_n <= irq_next;
       end
     end
   end
+
+  assign irq_next = ~|(irq_status & irq_enable);
+
+  skagit_cg u_serial_cg (
+    .clk(clk),
+    .enable((sclk_sync != sclk_q) | ~cs_n_sync | (bit_count != 5'd0) | address_ready | last_bit
+            | spi_miso | flow_select_strobe | (irq_next != irq_n)),
+    .scan_en(scan_en),
+    .gclk(serial_clk)
+  );
 
   // Read multiplexer
   always_comb begin
