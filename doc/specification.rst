@@ -606,20 +606,25 @@ TAP state.
    * - u_banks
      - a read, a buffered write or a link or free-list access is in flight
    * - SRAM wrappers
-     - the macro has an enable high, or read data is to be captured
+     - the macro has an enable high, read data is to be captured, or BIST_EN
+       has just changed
    * - u_frag
      - a grant is held, a walk runs or a segment's reads are outstanding
    * - u_aligner
      - a header or data word is held, or a segment is on the egress
    * - u_spi
-     - spi_cs_n is low, as seen through its synchroniser; the configuration
-       and counter registers open for a write or an event only
+     - spi_cs_n is low, spi_sclk has an edge to take, a bit count, strobe or
+       spi_miso is to be cleared, or irq_n has a new value (all as seen
+       through the synchronisers); the configuration and counter registers
+       open for a write or an event only
    * - u_mbist_g0 to g3
      - a start request is seen, or the group's run is in progress
 
-Registers outside these gates would keep the clock tree's trunk running at
-idle, so every register of a unit sits behind its unit's coarse gate, and the
-fine gates that synthesis adds hang below it.
+Registers outside these gates keep the clock tree's trunk running at idle, so
+the registers of each unit sit behind its coarse gates, and the fine gates
+that synthesis adds hang below them. Two small groups of the fragmenter (the
+backlog read select and the SPI's backlog register) stay on clk with fine
+gates that open only for a new value.
 
 Idle
 ~~~~

@@ -31,19 +31,28 @@ module skagit_sram_1p #(
   logic macro_bist_men;
   logic [BITS-1:0] macro_dout;
   logic read_q;
+  logic bist_en_q;
   logic gclk;
 
   assign macro_men = men & ~test_mode;
   assign macro_bist_men = bist.men & ~test_mode;
 
   // The macro acts only on an edge with an enable high; read_q changes only
-  // after such an edge or to clear, and dout_q loads only with read_q
+  // after such an edge or to clear, and dout_q loads only with read_q. The
+  // datasheet switches BIST_EN with both enables low in the cycles before and
+  // after, so the macro also gets the edge that ends the cycle of each change.
   skagit_cg u_cg (
     .clk(clk),
-    .enable(macro_men | macro_bist_men | read_q),
+    .enable(macro_men | macro_bist_men | read_q | (bist.en != bist_en_q)),
     .scan_en(scan_en),
     .gclk(gclk)
   );
+
+  always_ff @(posedge gclk) begin
+    if (bist.en != bist_en_q) begin
+      bist_en_q <= bist.en;
+    end
+  end
 
   // Capture only after a read
   always_ff @(posedge gclk) begin

@@ -26,6 +26,7 @@ module skagit_sram_2p (
   logic [31:0] unused_a_dout;
   logic [31:0] macro_dout;
   logic read_q;
+  logic bist_en_q;
   logic gclk;
 
   assign macro_a_men = write_men & ~test_mode;
@@ -34,13 +35,21 @@ module skagit_sram_2p (
   assign macro_b_bist_men = bist.men & bist.ren & ~test_mode;
 
   // The macro acts only on an edge with an enable high; read_q changes only
-  // after such an edge or to clear, and dout_q loads only with read_q
+  // after such an edge or to clear, and dout_q loads only with read_q. The
+  // datasheet switches BIST_EN with both enables low in the cycles before and
+  // after, so the macro also gets the edge that ends the cycle of each change.
   skagit_cg u_cg (
     .clk(clk),
-    .enable(macro_a_men | macro_b_men | macro_a_bist_men | macro_b_bist_men | read_q),
+    .enable(macro_a_men | macro_b_men | macro_a_bist_men | macro_b_bist_men | read_q | (bist.en != bist_en_q)),
     .scan_en(scan_en),
     .gclk(gclk)
   );
+
+  always_ff @(posedge gclk) begin
+    if (bist.en != bist_en_q) begin
+      bist_en_q <= bist.en;
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (((macro_b_men & ~bist.en) | (macro_b_bist_men & bist.en)) != read_q) begin
