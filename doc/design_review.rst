@@ -197,3 +197,50 @@ A second reading of the revised plan found five more cases.
      - Settled: STATUS.INGRESS_READY, and after a reset the host sends no
        message until ing_xoff has been low or INGRESS_READY reads 1.
      - test=order, test=resets, pass at RTL
+
+Coarse clock gates
+------------------
+
+The power check on the final netlist of run route-b read 23.5% at idle, since
+the clock trunk ran to 111 gates and 41 other sinks. The change that put every
+unit's registers and every SRAM wrapper behind coarse gates was reviewed in
+the same way before its layout run: for each register moved onto a gate, the
+cycles in which the old RTL gives it a new value were worked through against
+the gate's enable, and a lockstep simulation ran the old and new RTL side by
+side (the project's twelve bench runs with seven seeds, and eight 3 ms runs
+with random SPI transfers, register writes, March starts, cut and bad frames
+and invalid grants), comparing the outputs and about 110 internal registers
+on every cycle. No register differed after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 42 27 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - unknown
+     - The wrappers' gate gave a macro no clock edge in the cycles around a
+       change of BIST_EN, which the datasheet's switching sequence has with
+       both enables low. The kit's model treats BIST_EN as a plain select,
+       so no simulation can show a loss, but a macro that samples BIST_EN on
+       an edge would lose the first March write.
+     - The wrapper's gate also opens in the cycle after each BIST_EN change
+       (commit 2ef5dd0).
+     - test=bist, passes at RTL
+   * - G2
+     - power only
+     - The fragmenter's backlog read select and the SPI's backlog register
+       stay on clk, with two fine gates on the trunk.
+     - None. Each gate opens only for a new value, and the specification
+       names them.
+     - power check
+   * - G3
+     - none
+     - The specification's gating table left out most of the SPI gate's
+       enable terms.
+     - The table lists them.
+     - n/a

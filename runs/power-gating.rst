@@ -52,3 +52,52 @@ Not checked: the final netlist with the clock tree and extracted parasitics.
 The clock tree adds an always-on trunk from the clk_core pad to the clock
 gates, which raises idle more than full load, so the margin of 1.5 points at
 idle may not hold on the final netlist.
+
+The final netlist
+-----------------
+
+On the final netlist and SPEF of run route-b (flow of 4288363) the check
+missed both limits, by more than the estimate had::
+
+  run             window ns  stdcell mW   ratio   limit  result
+  full_load     12000-32000      16.185  100.0%
+  load25        12000-32000       7.333   45.3%     40%  FAIL
+  idle          12000-32000       3.799   23.5%     15%  FAIL
+
+A breakdown by instance of the idle run put 3.45 mW of the 3.80 mW in clock
+cells. The tree from the clk_core pad to its gates runs at idle, and its 61
+sg13g2_buf_16 cells took 2.09 mW: each draws about 15 uW of internal power at
+102.4 MHz whatever it drives, and a leaf with four gates switches another 5
+to 9 uW. The trunk reached 152 sinks: 111 clock gates (99 of them inferred
+by synthesis for registers that the RTL left on clk, one or a few flops each)
+and 41 other pins, among them both clock pins of every SRAM. The lift cells
+that balance those leaves took 0.29 mW, the 74 flops still clocked at idle
+0.33 mW and the gates' own clock pins 0.20 mW.
+
+The RTL now puts every unit's registers behind coarse gates (commits 2198111
+and 2ef5dd0): one for the whole enqueue besides its frame gate, one each for
+the bank, link and free-list ports, the SPI's serial engine, the ingress
+read side and each BIST controller's start request, and one in every SRAM
+wrapper for the macro and its capture registers. The fragmenter's backlog
+register loads only a new value. Synthesis then leaves 71 sinks on the
+trunk: 32 gates, 37 synchroniser and reset flops and the two clock muxes.
+The enqueue's unit gate first stayed open through a frame that waits for its
+next word and through a grant that waits for the frames ahead of it, so at a
+quarter load it ran 93% of the time; it now opens for a word, an ingress
+hold or a grant pop only.
+
+These figures are estimates: the power check on the clock-tree database with
+placement parasitics (``estimate_parasitics -placement``), against the same
+step on the previous RTL. On route-b the final figures came out 4.3 points
+higher at idle and 3.8 points higher at a quarter load than this estimate.
+
+======================================  =========  ==========  ==========
+RTL (clock-tree database, estimate)     full load  idle        quarter
+======================================  =========  ==========  ==========
+16527d0                                 13.11 mW   19.2%       41.5%
+unit gates, first enqueue enable        12.31 mW   10.3%       36.9%
+2198111 (finer enqueue enable)          12.25 mW   10.6%       35.1%
+======================================  =========  ==========  ==========
+
+Clock-gate coverage on the synthesized netlist rose from 97.34% to 97.45%.
+The bench and the four-state reset check pass on the new RTL.
