@@ -19,6 +19,72 @@ source $platform/setRC.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
 set_dont_use [concat $dont_use_cells sg13g2_IOPad*]
 
+# Gates by side of the macro column. A gate whose registers lie on both sides
+# had its subtree's nets cross the column, and on the run full-2 those nets
+# came out up to 1.5 ns slower at global route than the tree builder's
+# estimate, which left 1,563 hold and 231 setup misses there. Such a gate
+# gets a twin on the same clock, enable and test enable for the registers on
+# the other side, placed among them. A twin is a new sink on its parent's net,
+# so the pass repeats up the tree until no gate drives both sides; the SRAMs,
+# which stand in the column, count as the gate's own side.
+set column_left 1e12
+set column_right 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set column_left [expr {min($column_left, [$box xMin])}]
+    set column_right [expr {max($column_right, [$box xMax])}]
+  }
+}
+set column_middle [expr {($column_left + $column_right) / 2}]
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gate_twins 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set split 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master} continue
+    lassign [$inst getLocation] gate_x gate_y
+    set home [expr {$gate_x < $column_middle}]
+    set away {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {($x < $column_middle) != $home} {
+        lappend away $iterm
+      }
+    }
+    if {![llength $away]} continue
+    set twin [odb::dbInst_create $block $gate_master "clock_gate_twin_$gate_twins"]
+    foreach pin {CLK GATE SCE} {
+      [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set driven [odb::dbNet_create $block "clock_gate_twin_${gate_twins}_net"]
+    $driven setSigType CLOCK
+    [$twin findITerm GCLK] connect $driven
+    set xs {}
+    set ys {}
+    foreach iterm $away {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    $twin setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
+      [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $twin setPlacementStatus PLACED
+    incr gate_twins
+    incr split
+  }
+  if {!$split} break
+}
+if {$split} {
+  flow_fail "gates still drive both sides of the macro column after $pass passes"
+}
+puts "gate twins across the macro column: $gate_twins"
+global_connect
+detailed_placement
+
 # Tree roots. The tree builder puts a net's first buffer at the middle of its
 # sinks, so the clock pads (weak p2c outputs), the clock gates
 # (sg13g2_slgcp_1) and the test-mode clock muxes drove up to 0.45 pF of wire
