@@ -148,6 +148,52 @@ proc flow_repair_design {} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# Global-route capacity. Tracks on the cells' grid come from the floorplan.
+# The macro column leaves vertical routes only in the strips beside it, so
+# capacity is reserved moderately. On the spread placement, 0.4 on Metal2,
+# 0.3 on Metal3 and 0.1 above routed with no overflow in about two minutes,
+# while 0.65 and 0.5 still overflowed after ten extra iterations. On the
+# first, denser placement, 0.15 with nothing above routed globally but left
+# 25,000 violations after two detailed passes around the control memories.
+proc flow_routing_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.4
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
+}
+
+# Timing on global-route parasitics, from the clock tree on. The tree
+# builder and the placement estimate route a net straight across the macro
+# column; the global route takes it through the channels between the SRAMs
+# or round the column's ends. On run full-2 the clock arrivals grew by
+# 0.76 ns on average and up to 2 ns from the hold stage's estimate to the
+# route stage's global route, so hold repair made against the estimate left
+# -2.391 ns there. The stages after the tree therefore route globally first
+# and repair against those wires; the route stage routes afresh.
+proc flow_global_route {name} {
+  flow_routing_adjustments
+  if {[catch {global_route -congestion_iterations 100 \
+      -congestion_report_file [file join $::flow_build ${name}_congestion.rpt]} message]} {
+    flow_fail "$name: global route: $message"
+  }
+  estimate_parasitics -global_routing
+}
+
+# Netlist and placement edits between these two are routed again
+# incrementally, and the parasitics estimated from the new wires.
+proc flow_edit_begin {} {
+  global_route -start_incremental
+}
+
+proc flow_edit_end {} {
+  global_route -end_incremental
+  # Edits made through the database leave nets marked stale, which a
+  # global-route estimate does not clear and the next repair then refuses
+  # (EST-0104); a placement estimate clears them first.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
 proc flow_read_sdc {path} {
   flow_strict_queries
   if {[catch {read_sdc $path} message]} {

@@ -133,6 +133,45 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock roots buffered: $roots"
+
+# Core clock by side. The tree builder puts each level's buffer at the middle
+# of its sinks, which for the core clock is the macro column: on run grt-1
+# its upper buffers stood in the channels between the SRAMs, and their
+# nets, detoured at global route, reached the leaves with up to 1.2 ns of
+# slew. The core clock's root therefore drives one buffer on each side of the
+# column, placed among that side's sinks, and the tree is built below each.
+set side_roots 0
+set core_root [$block findNet clock_root_clk_core_net]
+set sides {}
+foreach load [net_sinks $core_root] {
+  set box [[$load getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict lappend sides [expr {$x < $column_middle ? "west" : "east"}] $load
+}
+dict for {side loads} $sides {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set buffer [odb::dbInst_create $block $root_master "clock_side_$side"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $core_root
+  set driven [odb::dbNet_create $block "clock_side_${side}_net"]
+  $driven setSigType CLOCK
+  [$buffer findITerm X] connect $driven
+  foreach load $loads {
+    $load disconnect
+    $load connect $driven
+  }
+  puts "clock side $side: [llength $loads] sinks"
+  incr side_roots
+}
 global_connect
 detailed_placement
 
@@ -201,18 +240,21 @@ unset_case_analysis [get_ports scan_en]
 # crossing. It is a shift path only, which the scan mode times.
 set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]}] -to [get_pins */SCD]
 
+# From here on the clock arrivals and the repairs rest on a global route
+flow_global_route cts
+
 # Ingress clock. In scan mode the ingress registers take clk_core through the
 # test-mode mux, from a leaf of the core's tree, and in the functional mode
 # ing_clk straight from its pad. The scan inputs' hold delay is bought against
 # the later scan clock and would eat the functional ingress setup, so ing_clk
 # is delayed ahead of the mux by the difference.
-estimate_parasitics -placement
 set ing_select [get_pins u_clkrst.u_clk_ing_mux.u_mux/A0]
 set scan_arrival [get_property [get_pins u_clkrst.u_clk_ing_mux.u_mux/A1] arrival_max_rise]
 set ingress_arrival [get_property $ing_select arrival_max_rise]
 set ingress_delays [expr {int(($scan_arrival - $ingress_arrival) / 0.6 + 0.5)}]
 set ing_input [[$block findInst u_clkrst.u_clk_ing_mux.u_mux] findITerm A0]
 set source [$ing_input getNet]
+flow_edit_begin
 $ing_input disconnect
 for {set step 0} {$step < $ingress_delays} {incr step} {
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] "clock_ingress_delay_$step"]
@@ -228,6 +270,7 @@ puts [format "ingress clock: clk_core at the mux %.2f ns, ing_clk %.2f ns, %d de
   $scan_arrival $ingress_arrival $ingress_delays]
 global_connect
 detailed_placement
+flow_edit_end
 
 # Early leaves. Registers behind a coarse and an inferred gate arrive about
 # 1.5 ns after those on the ungated trunk, and sign-off holds every register
@@ -236,8 +279,8 @@ detailed_placement
 # more than 0.8 ns before the mean gets delay cells and a buffer ahead of its
 # registers, up to 0.5 ns before the mean, and a second pass corrects the
 # first pass's estimate. A delay cell counts 0.55 ns here: with global-route
-# wires it gave 0.6 ns, and a fuller lift overshot.
-estimate_parasitics -placement
+# wires it gave 0.6 ns, and a fuller lift overshot. The arrivals are read on
+# the global route's wires.
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set tdo_name [$tdo_register getName]
@@ -299,6 +342,7 @@ set lifted 0
 set lift_cells 0
 set lift_step 0.55
 lassign [clock_arrivals] means leaves
+flow_edit_begin
 set lifted_nets {}
 dict for {name entries} $leaves {
   set clock [lindex $entries 0 0]
@@ -311,10 +355,11 @@ dict for {name entries} $leaves {
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
+flow_edit_end
 
 # Second pass on the lifted leaves, one more delay cell where still short
 lassign [clock_arrivals] means leaves
+flow_edit_begin
 set topped 0
 foreach item $lifted_nets {
   lassign $item net clock
@@ -328,7 +373,7 @@ foreach item $lifted_nets {
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
+flow_edit_end
 lassign [clock_arrivals] means leaves
 dict for {clock mean} $means {
   puts [format "clock lift: %s mean arrival %.2f ns" $clock $mean]
@@ -339,15 +384,18 @@ puts "clock lift: $lifted leaves, $lift_cells delay cells, $topped topped up"
 # first routed run had 37 pins over it, behind lift buffers and clock gates
 # driving long leaf nets. Leaves over 0.15 ns at the slow corner get a
 # stronger driver.
+flow_edit_begin
 lassign [flow_strengthen_clock_drivers clock_strong 0.15] upsized beside
 puts "clock drivers: $upsized upsized, $beside buffered"
 global_connect
 detailed_placement
+flow_edit_end
 
 # Egress hold at the fast corner: the output pad falls faster than it rises,
 # so each egress bit gets two delay cells (about 0.6 ns there) ahead of its pad
 # on top of the tree's latency. Setup has about 8 ns to spare.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+flow_edit_begin
 set egress_ports {eg_valid eg_sos}
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend egress_ports "eg_data\[$bit\]"
@@ -375,6 +423,7 @@ foreach port $egress_ports {
 }
 global_connect
 detailed_placement
+flow_edit_end
 
 # Setup repair at the slow corner. Sign-off holds every output without a
 # limit of its own to the kit Liberty's default of 0.3 pF, which OpenSTA does
@@ -384,9 +433,13 @@ detailed_placement
 set_max_capacitance 0.3 [current_design]
 set_max_transition 1.0 [current_design]
 set_dont_touch [get_nets -of_objects [get_pins u_pads.*/pad]]
-estimate_parasitics -placement
 puts [format "before repair: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded \
+  > $flow_build/cts_before_repair.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $flow_build/cts_before_repair.rpt
+write_db $flow_build/cts_tree.odb
+flow_edit_begin
 flow_repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_connect
@@ -396,8 +449,8 @@ if {[catch {check_placement -verbose} message]} {
   flow_fail "check_placement: $message"
 }
 flow_check_supplies
+flow_edit_end
 
-estimate_parasitics -placement
 set report $flow_build/cts_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
@@ -430,12 +483,13 @@ close $stream
 # the slow corner alone, with a margin for the fast one. Setup has about 9 ns
 # to spare there. The false path holds in this session only.
 set_false_path -hold -to [get_clocks {clk_core ing_clk tck eg_clk}]
-estimate_parasitics -placement
+flow_edit_begin
 repair_timing -hold -hold_margin 0.5
 global_connect
 detailed_placement
 if {[catch {check_placement} message]} {
   flow_fail "check_placement after the egress hold repair: $message"
 }
+flow_edit_end
 
 write_db $flow_build/cts.odb

@@ -111,6 +111,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# With no cell changed there is nothing to route again: the routed database
+# goes on as it is.
+if {![llength $changed]} {
+  puts $stream "cells_changed 0"
+  puts $stream "kept routed"
+  close $stream
+  file copy -force $flow_build/route.odb $flow_build/eco.odb
+  set stream [open $summary]
+  puts [read $stream]
+  close $stream
+  exit 0
+}
+
 # Every signal wire is removed and the design is routed again from a fresh
 # global route, with the route stage's settings. Routed incrementally, the
 # changed nets met the old wires in 602,981 violations, 594,292 after a
@@ -124,10 +137,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+flow_routing_adjustments
 if {[catch {global_route -congestion_iterations 100 -verbose} message]} {
   flow_fail "global route: $message"
 }

@@ -72,17 +72,8 @@ if {[catch {check_placement -verbose} message]} {
   flow_fail "check_placement: $message"
 }
 
-# Tracks on the cells' grid come from the floorplan. The macro column leaves
-# vertical routes only in the strips beside it, so capacity is reserved
-# moderately. On the spread placement, 0.4 on Metal2, 0.3 on Metal3 and 0.1
-# above routed with no overflow in about two minutes, while 0.65 and 0.5 still
-# overflowed after ten extra iterations. On the first, denser placement, 0.15
-# with nothing above routed globally but left 25,000 violations after two
-# detailed passes around the control memories.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+# Global-route capacity as in the stages before it
+flow_routing_adjustments
 
 # The router stops with GRT-0116 while any overflow is left; the database
 # is then kept for the congestion map.
