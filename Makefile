@@ -36,7 +36,7 @@ ci-flow:
 # The whole chip from the checkout: every flow stage to the GDS, the full
 # sign-off, and the project's own checks with their bad inputs. Every step
 # runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS := scan-shift scan-shift-bad check-scan-chains-bad check-final check-floorplan-bad \
+SIGNOFF_CHECKS := scan-shift scan-shift-bad check-scan-chains-bad check-scan-enable-bad check-final check-floorplan-bad \
   xcheck xcheck-bad power-ratio power-ratio-bad gate-coverage gate-coverage-bad
 
 signoff:

@@ -13,7 +13,7 @@ FLOW_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SDC := flow/func.sdc flow/scan.sdc flow/bist.sdc flow/clocks.tcl
 
 .PHONY: synth floorplan pdn place spread dft cts hold scan_hold route finish eco check-floorplan check-final check-floorplan-bad \
-  check-scan-chains-bad scan-shift scan-shift-bad FORCE
+  check-scan-chains-bad check-scan-enable-bad scan-shift scan-shift-bad FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -113,6 +113,15 @@ check-scan-chains-bad: $(FLOW_BUILD)/dft.odb
 	fi
 	grep -q "^FAIL scan chain 2 " $(FLOW_BUILD)/check_scan_chains_bad.log
 	@echo "check_floorplan failed on the cut scan chain, as it must"
+
+# The final database with one flop's scan enable moved off scan_en must fail
+check-scan-enable-bad: $(FLOW_BUILD)/finish.odb
+	@if FLOOR_CHECK_DB=$(FLOW_BUILD)/final.odb $(FLOW_ENV) FLOOR_CHECK_SCAN_CASE=tests/cases/scan_enable_bad.tcl \
+	    $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_scan_enable_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/check_scan_enable_bad.log; echo "check_floorplan passed a stray scan enable"; exit 1; \
+	fi
+	grep -q "^FAIL scan enables " $(FLOW_BUILD)/check_scan_enable_bad.log
+	@echo "check_floorplan failed on the stray scan enable, as it must"
 
 # Scan shift through every chain of the final netlist
 scan-shift: $(FLOW_BUILD)/finish.odb

@@ -356,14 +356,18 @@ foreach net [$block getNets] {
 judge [expr {$high == 0}] "signal wires" "$high signal shapes above Metal5"
 
 # The next scan flop on a chain net, through buffers and delay cells that
-# timing repair may have put in front of its SCD pin
+# timing repair may have put in front of its SCD pin. A chain's first flop
+# can sit behind the functional hold cells of its scan input and the
+# chain-head delay cells, more than eight on run route-s, so the search goes up
+# to 32 cells deep.
+set scan_search_depth 32
 proc scan_successor {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       return [$iterm getInst]
     }
   }
-  if {$depth >= 8} {
+  if {$depth >= $::scan_search_depth} {
     return ""
   }
   foreach iterm [$net getITerms] {
@@ -384,7 +388,7 @@ proc reaches_scan_output {net chain {depth 0}} {
     if {[$inst getName] eq "u_pads.u_scan_out$chain" && [[$iterm getMTerm] getName] eq "A"} {
       return 1
     }
-    if {$depth < 8 && [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] &&
+    if {$depth < $::scan_search_depth && [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] &&
         [reaches_scan_output [[$inst findITerm X] getNet] $chain [expr {$depth + 1}]]} {
       return 1
     }
@@ -436,6 +440,34 @@ if {$scan_path eq ""} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   judge [expr {$visited == [llength $scan_flops] && $spread <= 1}] "scan chains" \
     "lengths $lengths for [llength $scan_flops] scan flops"
+
+  # Scan enables: the functional and BIST constraints leave the scan-data
+  # pins untimed because every flop's SCE comes from scan_en, which those
+  # modes hold at 0. Each SCE is traced back through buffers and delay cells
+  # to the pad.
+  set enable_net [[[$scan_block findInst u_pads.u_pad_scan_en] findITerm p2c] getNet]
+  set stray {}
+  foreach flop $scan_flops {
+    set net [[$flop findITerm SCE] getNet]
+    for {set step 0} {$net ne "NULL" && $net ne $enable_net && $step < $::scan_search_depth} {incr step} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+        set net "NULL"
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne $enable_net} {
+      lappend stray [$flop getName]
+    }
+  }
+  judge [expr {[llength $scan_flops] > 0 && ![llength $stray]}] "scan enables" \
+    "[expr {[llength $scan_flops] - [llength $stray]}] of [llength $scan_flops] scan flops take SCE from scan_en through buffers and delay cells[expr {[llength $stray] ? ", not [lindex $stray 0]" : ""}]"
 }
 
 if {$failures} {
