@@ -168,8 +168,12 @@ proc flow_routing_adjustments {} {
 # or round the column's ends. On run full-2 the clock arrivals grew by
 # 0.76 ns on average and up to 2 ns from the hold stage's estimate to the
 # route stage's global route, so hold repair made against the estimate left
-# -2.391 ns there. The stages after the tree therefore route globally first
-# and repair against those wires; the route stage routes afresh.
+# -2.391 ns there. The clock tree stage therefore routes globally once the
+# tree is built, and reads the arrivals for its lift and repairs on those
+# wires. The hold stages repair on placement parasitics: with the core clock
+# split by side, register arrivals there lie within about 0.25 ns of the
+# global route's (run grt-2), and their repair on global-route wires was slow
+# and weak. The route stage routes afresh.
 proc flow_global_route {name} {
   flow_routing_adjustments
   if {[catch {global_route -congestion_iterations 100 \

@@ -4,6 +4,12 @@ source flow/corners.tcl
 source flow/clock_fix.tcl
 set_thread_count [flow_threads]
 
+# A copied database keeps its source's date, which is older than this
+# stage's stamp, so make would run the stage again: the copy is dated now.
+proc flow_fresh {path} {
+  file mtime $path [clock seconds]
+}
+
 flow_read_corners
 read_db $flow_build/route.odb
 set ::clock_tree_built 1
@@ -118,6 +124,7 @@ if {![llength $changed]} {
   puts $stream "kept routed"
   close $stream
   file copy -force $flow_build/route.odb $flow_build/eco.odb
+  flow_fresh $flow_build/eco.odb
   set stream [open $summary]
   puts [read $stream]
   close $stream
@@ -188,6 +195,7 @@ if {$violations == 0 && $antenna_violations == 0 &&
   file copy -force $flow_build/route.odb $flow_build/eco.odb
   puts $stream "kept routed"
 }
+flow_fresh $flow_build/eco.odb
 close $stream
 set stream [open $summary]
 puts [read $stream]
