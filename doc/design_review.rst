@@ -63,11 +63,12 @@ Plan review
      - TDO is specified into 3 pF, the next device of a JTAG chain, so the pad
        takes about 3.0 ns. The TDO register sits at its pad, clocked straight
        from the tck pad, and is listed under ``[[timing.offset]]``.
-     - sign-off timing in func, scan and bist. On run full-1, the first
-       ``make signoff`` from a clean checkout (runs/backend-third-pass.rst),
-       tdo misses its output setup by 0.125 ns at the slow corner in every
-       mode: the tck pad takes 0.86 ns and the tdo pad 3.25 ns into 3 pF,
-       more than the plan's estimates. Listed in signoff/pending.
+     - sign-off timing in func, scan and bist. On run route-s, the frozen
+       RTL through the whole flow and sign-off (record "Fifth back-end
+       pass"), tdo misses its output setup by 0.126 ns at the slow corner in
+       every mode, as on full-1 (0.125 ns): the tck pad takes 0.86 ns and the
+       tdo pad 3.25 ns into 3 pF, more than the plan's estimates. Three
+       attempts are recorded; the miss is listed in signoff/pending.
    * - R5
      - medium
      - The latency was counted from the prefetch register, which an
@@ -117,10 +118,11 @@ Plan review
        fail in scan mode.
      - tck is defined at 50 ns in scan mode too, with the TAP budgets and the
        crossing bounds.
-     - sign-off timing in scan. On run full-1 the scan SDC passes the sdc,
-       constrained and exceptions checks, tck is clocked, and tdi, tms and
-       tdo are timed. Its scan-mode hold misses at the chains' first flops
-       (-1.216 ns) are listed in signoff/pending.
+     - sign-off timing in scan. On run route-s the scan SDC passes the sdc,
+       constrained, exceptions and crossings checks, tck is clocked, and tdi,
+       tms and tdo are timed; scan setup is met, and scan hold misses by
+       0.036 ns at most (6 endpoints, full-1: -1.216 ns at the chains' first
+       flops), listed in signoff/pending.
    * - R10
      - low
      - Egress hold at the fast corner. The output pad falls 0.33 ns faster
@@ -128,10 +130,10 @@ Plan review
        arrives early at its pin, and hold misses by about 0.3 ns.
      - Each egress data bit gets about 0.6 ns more delay than eg_clk, as delay
        cells placed by the flow's script. Setup keeps about 8 ns of slack.
-     - sign-off timing in func and bist, fast corner. On run full-1 egress
-       output hold is +0.430 ns at the fast corner with the delay cells, and
-       of the outputs only tdo misses setup; the run is not signed off as a
-       whole.
+     - sign-off timing in func and bist, fast corner. On run route-s every
+       egress output meets hold and setup at every corner with the delay
+       cells, and of the outputs only tdo misses setup; the run is not
+       signed off as a whole.
    * - R11
      - low
      - The 14 north pads (1,120 um) do not fit in the west half of the

@@ -1,7 +1,7 @@
 Second back-end pass
 ====================
 
-The first pass (``backend-first-pass.rst``) ended with 25,240 router
+The first pass (record "First back-end pass") ended with 25,240 router
 violations and a clock tree of 4.4 ns and 2.7 ns of skew. This pass reworked
 placement, the clock tree, hold repair and the global-route settings on the
 RTL of commit 9ddfa7a, first step by step on one placed and scanned database

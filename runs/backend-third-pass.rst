@@ -1,7 +1,7 @@
 Third back-end pass
 ===================
 
-This pass took the flow of the second pass (``backend-second-pass.rst``)
+This pass took the flow of the second pass (record "Second back-end pass")
 through ``make signoff`` from a clean checkout for the first time, and reworked
 the clock tree, the repairs at global route, the ECO and the fill on what that
 pass and its sign-off run had shown. The RTL is that of commit 9ddfa7a

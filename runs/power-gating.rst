@@ -101,3 +101,22 @@ unit gates, first enqueue enable        12.31 mW   10.3%       36.9%
 
 Clock-gate coverage on the synthesized netlist rose from 97.34% to 97.45%.
 The bench and the four-state reset check pass on the new RTL.
+
+The gated RTL on a final netlist
+--------------------------------
+
+Run route-s took 2ef5dd0 through the whole flow (record "Fifth back-end
+pass"). On its final netlist and SPEF at the typical corner (estimates, the
+same check as above)::
+
+  run             window ns  stdcell mW   ratio   limit  result
+  full_load     12000-32000      14.558  100.0%
+  load25        12000-32000       5.771   39.6%     40%  pass
+  idle          12000-32000       2.214   15.2%     15%  FAIL
+
+The quarter load now meets its limit and idle misses by 0.2 points
+(0.03 mW). As on route-b, the final figures run above the last estimate in
+the table above, for 2198111 (4.6 points at idle, 4.5 at a quarter load, against 4.3
+and 3.8 on route-b); the cause of the gap was not analysed. At idle the tree builder's 2,086 buffers take 1.487 mW, the lift cells
+0.185 mW, the gates' root buffers 0.136 mW and the two side buffers
+0.069 mW. Clock-gate coverage on the final netlist is 97.46% of 6,137 flops.

@@ -30,7 +30,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - n/a
-     - trial-placement
+     - Trial synthesis and placement
    * - place-2
      - first full RTL (28,487 cells)
      - place
@@ -40,7 +40,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 35,078 cells
-     - trial-placement
+     - Trial synthesis and placement
    * - place-3
      - 28,142 cells
      - place
@@ -50,7 +50,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 34,770 cells
-     - trial-placement
+     - Trial synthesis and placement
    * - place-4
      - 28,269 cells, ABC without the period
      - place
@@ -60,7 +60,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 34,839 cells
-     - trial-placement
+     - Trial synthesis and placement
    * - place-5
      - 27,781 cells, ABC with the period
      - place
@@ -70,7 +70,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 549,299
-     - trial-placement
+     - Trial synthesis and placement
    * - spread
      - 4e9e32c
      - place
@@ -80,7 +80,7 @@ and extraction. A record of each deciding run is in this folder.
      - 2,088 before, 0 after
      - n/a
      - n/a
-     - backend-first-pass
+     - First back-end pass
    * - cts
      - 4e9e32c
      - cts
@@ -90,7 +90,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 731,737
-     - backend-first-pass
+     - First back-end pass
    * - hold
      - 4e9e32c
      - hold (func and scan)
@@ -100,7 +100,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 765,555
-     - backend-first-pass
+     - First back-end pass
    * - route-1
      - 4e9e32c
      - detailed route, 2 passes
@@ -110,7 +110,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 25,240
      - 810,714
-     - backend-first-pass
+     - First back-end pass
    * - ci-2846cde
      - 2846cde
      - place
@@ -130,7 +130,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 562,105
-     - backend-second-pass
+     - Second back-end pass
    * - route-probe
      - 9ddfa7a, flow of 2a74d11 with an earlier clock stage and hold at the fast corner alone
      - detailed route, no ECO
@@ -140,7 +140,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 800,742
-     - backend-second-pass; full sign-off run on it
+     - Second back-end pass; full sign-off run on it
    * - route-2
      - 9ddfa7a, clean checkout of a5f08c6
      - detailed route
@@ -150,7 +150,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 808,996
-     - backend-second-pass
+     - Second back-end pass
    * - eco-2
      - 9ddfa7a, flow of 10481e3 on route-2
      - ECO, stopped in detailed route
@@ -160,7 +160,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - 602,981, then 594,292
      - n/a
-     - backend-second-pass
+     - Second back-end pass
    * - eco-3
      - 9ddfa7a, flow of 32c0fff on route-2
      - ECO with a whole-design reroute
@@ -170,7 +170,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - n/a
-     - backend-second-pass
+     - Second back-end pass
    * - full-1
      - 9ddfa7a, clean checkout of e41870a, ``make signoff``
      - every stage to the GDS, full sign-off, own checks
@@ -180,7 +180,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation; decks: see record
      - n/a
-     - backend-third-pass
+     - Third back-end pass
    * - route-a
      - 9ddfa7a, flow of 4288363 with lift to the 95th percentile, no twins
      - detailed route
@@ -190,7 +190,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, 1 antenna violation
      - 875,769
-     - backend-third-pass
+     - Third back-end pass
    * - route-b
      - 9ddfa7a, flow of 4288363 without the tree's twins and leaf drivers
      - detailed route, sign-off of its timing
@@ -200,7 +200,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 832,830
-     - backend-third-pass
+     - Third back-end pass
    * - eco-4
      - 9ddfa7a, ECO of 4288363 on route-b
      - ECO with a whole-design reroute
@@ -210,4 +210,104 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - n/a
-     - backend-third-pass
+     - Third back-end pass
+   * - full-2
+     - 2ef5dd0, ``make signoff`` from a clean checkout
+     - stopped at the route stage's global-route gate
+     - -2.078 (global route, after repair; -3.908 before)
+     - n/a
+     - -0.505 (global route; -2.391 before)
+     - 0
+     - n/a
+     - n/a
+     - Fourth back-end pass
+   * - twins
+     - 2ef5dd0, clock tree, hold and scan hold of b6ce595 on full-2's dft database
+     - global route of the route stage, before repair
+     - -1.751
+     - n/a
+     - -1.319 (TNS -181.6)
+     - 0
+     - n/a
+     - n/a
+     - Fourth back-end pass
+   * - route-x
+     - 2ef5dd0, full-2's route stage continued past the gate
+     - detailed route; stopped when the machine was replaced
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations; antenna not reached
+     - n/a
+     - Fourth back-end pass
+   * - eco-5
+     - 9ddfa7a, ECO trials on route-b
+     - ECO with incremental and whole-design reroutes
+     - -1.389 (flow extraction, -0.351 before)
+     - n/a
+     - n/a
+     - 0
+     - 0 after the whole-design reroute; incremental: 597,695
+     - n/a
+     - Fourth back-end pass
+   * - grt-1
+     - 2ef5dd0, clock tree timed on a global route, no split by side
+     - clock tree; hold stopped
+     - -0.205 (tdo; global route)
+     - -0.205
+     - -4.298; 2,565 hold endpoints at the hold stage
+     - 0
+     - n/a
+     - n/a
+     - Fifth back-end pass
+   * - grt-2
+     - 2ef5dd0, as grt-1 with the core clock split by side, 4 threads
+     - clock tree; hold on global-route wires, stopped by GRT-0116
+     - -0.205 (tdo; global route)
+     - -0.205
+     - -2.661 after hold repair (1,444 endpoints before)
+     - congestion at the incremental route
+     - n/a
+     - n/a
+     - Fifth back-end pass
+   * - route-s
+     - 2ef5dd0, flow of fba99fc, 8 threads, from an empty build
+     - detailed route
+     - -0.124 (flow extraction, tdo); -0.205 at global route
+     - -0.697
+     - -0.158 (SRAM pins)
+     - 0
+     - 0, no antenna violation
+     - 806,978
+     - Fifth back-end pass
+   * - route-s sign-off
+     - 2ef5dd0, flow of fba99fc, final database of route-s
+     - full ``signoff run``
+     - -2.439 (sign-off; a scan-only path, functional -0.421)
+     - -17.78
+     - -0.151 (-0.051 fast; scan -0.036 fast)
+     - 0
+     - every rule passes
+     - 806,978
+     - Fifth back-end pass
+   * - sdc-1
+     - route-s's database, false path from the scan inputs to SCD
+     - diagnostic sign-off of the timing checks
+     - -0.421
+     - -15.19
+     - -0.151
+     - n/a
+     - n/a; crossings fail (4 unlisted)
+     - n/a
+     - Fifth back-end pass
+   * - sdc-2
+     - route-s's database, false path to every SCD in func and bist
+     - diagnostic sign-off of the timing checks
+     - -0.421
+     - n/a
+     - -0.151
+     - n/a
+     - n/a; constrained fails (unbounded chain crossings)
+     - n/a
+     - Fifth back-end pass

@@ -11,72 +11,93 @@ forwarded-clock bus. The core runs at 102.4 MHz. The chip is one flat level,
 SRAMs, with full scan and March BIST through an IEEE 1149.1 TAP and an
 IEEE 1687 network.
 
-<img src="runs/full-1.png" width="300" alt="routed design">
+<img src="runs/route-s.png" width="300" alt="routed design">
 
-The final database of run full-1: the macro column down the middle, the
+The final database of run route-s: the macro column down the middle, the
 keep-out in the north-east corner, ingress pads on the west and egress on the
 east. The placed design is in `runs/place.png`.
 
-**Status: not signed off.** `make signoff` has run once from a clean
-checkout (run full-1, commit e41870a, 4 h 39 min on 8 threads): every flow
-stage to the sealed and filled GDS, the full sign-off run and the project's
-own checks. Sign-off passed 25 checks, among them bench, gatesim (BIST
-included), equiv, rtl, crossings in all three modes, sdc, constrained,
-exceptions, antenna, ir and LVS, and left drc, slack, clocks and electrical
-open (`runs/backend-third-pass.rst`). The flow has changed since in the
-clock tree, the repairs at global route, the ECO and the fill, and those
-changes are measured on runs that stop short of a full sign-off (route-b and
-a sign-off of its timing). RTL freeze is not declared: the idle power miss
-calls for an RTL change. Every known miss is listed in `signoff/pending`.
+**Status: not signed off.** RTL is frozen at commit 2ef5dd0 (see "RTL
+freeze" below). The latest complete run, route-s, took that RTL through
+every flow stage of commit fba99fc from an empty `build/` on 8 threads, to
+the sealed and filled GDS, and through the full sign-off run and the
+project's own checks (record "Fifth back-end pass"). Its finishing stage and
+sign-off ran on a copy of the ECO stage's database, which is the routed
+database unchanged; the finishing stage of the same build gave the same
+netlist, DEF and SPEF. Sign-off passed 25 checks, among them
+bench, gatesim (BIST included), equiv, rtl, mutants, coverage, crossings in
+all three modes, sdc, constrained, exceptions, antenna, routing, ir, LVS and
+every DRC rule, and left slack, clocks and electrical open. Its DRC and
+record checks failed only on what had changed since full-1: the pending row
+for DRC, which nothing failed any more and which is removed, and the figures
+recorded from full-1, which are now recorded from route-s. `make signoff`
+from a clean checkout ran to the end once, on commit e41870a (run full-1,
+record "Third back-end pass"); on the frozen RTL it ran once (full-2) and
+stopped at the route stage's global-route gate, which the flow of fba99fc
+passes. Every known miss is listed in `signoff/pending`.
 
 ## Targets
 
-Sign-off figures come from the full `signoff run` of run full-1 (a clean
-checkout of commit e41870a) unless the row names run route-b, whose timing
-was signed off alone (the flow of commit 4288363 without the clock tree's
-twins and leaf drivers, no ECO). Other figures name their run. Placed timing
-uses ideal clocks and is an estimate.
+Sign-off figures come from the full `signoff run` of run route-s (RTL of
+2ef5dd0, flow of fba99fc) unless the
+row names another run. Figures of the project's own checks name their run;
+power figures are estimates from a simulation at the typical corner.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | full-1: setup -2.687 ns on 172 endpoints; route-b: setup -0.934 ns on 82 endpoints (u_frag's backlog update), hold -0.172 ns at the fast corner | sign-off | open |
-| TAP | 40% of TCK | tdo -0.125 ns at the slow corner (route-b -0.124 ns), register at its pad on its own branch from the tck pad | sign-off, full-1 | open |
-| egress output delay | 8.8 ns before eg_clk, 8 pF | hold +0.430 ns at the fast corner with the delay cells; of the outputs only tdo misses setup | sign-off, full-1 | met on full-1, not signed off |
+| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | route-s: setup -2.439 ns in func and bist (107 endpoints), on the scan-only path from ing_data[3] through its hold and chain-head delay cells to chain 3's first flop, timed as an ingress crossing (chain 2's head misses by 0.146 ns the same way); with the paths to the scan-data pins cut (a diagnostic run, not a constraint) the worst functional path is -0.421 ns (u_frag's backlog update, 105 endpoints); hold -0.151 ns slow (23 endpoints, bank 3's SRAM inputs), -0.077 ns typical, -0.051 ns fast (BIST address into an SRAM); scan hold -0.018 ns slow and -0.036 ns fast on 1 and 5 endpoints; scan setup met | sign-off | open |
+| TAP | 40% of TCK | tdo -0.126 ns at the slow corner in all three modes (-0.124 ns on the flow's extraction); the pads take 4.33 of the 4.70 ns, three attempts made | sign-off | open |
+| egress output delay | 8.8 ns before eg_clk, 8 pF | setup and hold met on every egress output at every corner; of the outputs only tdo misses | sign-off | met, not signed off |
 | SPI | 10 MHz, synchronised | test=spi passes; crossings pass | bench; sign-off | closed at RTL |
-| modes | func, scan, bist | sdc, constrained, exceptions and crossings pass in all three; scan hold -1.216 ns at the chains' first flops (route-b -0.861 ns) | sign-off, full-1 | open |
+| modes | func, scan, bist | sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
 | grant to segment header | at most 9 cycles | 7 | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7 | closed at RTL |
 | back-to-back 16-byte grants | no idle egress beat | 0 | `bench_egress_idle_beats` | closed at RTL |
 | line-rate burst that fits | ing_xoff never high | 0 cycles | `bench_ingress_xoff_cycles` | closed at RTL |
-| bench on the netlist | every run, BIST included | gatesim passes (24 of 24 items) | sign-off, full-1 | met on full-1 |
-| flops behind clock gates | at least 92% | 97.34% of 6,131 flops | `make gate-coverage`, full-1 | met |
+| bench on the netlist | every run, BIST included | gatesim passes (24 of 24 items) | sign-off | met |
+| flops behind clock gates | at least 92% | 97.46% of 6,137 flops | `make gate-coverage` on route-s's netlist | met |
 | no SRAM enabled while idle | none | wrapper assertions never fired in 12 runs | bench | closed at RTL |
-| idle and 25% load power | at most 15% and 40% of full load | 23.5% and 45.3% on route-b's final netlist and SPEF (and on route-probe's); the check could not read full-1's VCD (fixed in 33be1ee) | `make power-ratio` | open |
-| static IR drop | at most 1.6% at full-load power | passes, six pads per rail | sign-off, full-1 | met on full-1 |
-| clocks | 150 ps pin slew, port skew | full-1: 315 ps on 41 pins at the typical corner; port skew 1.258 ns against 1.2 ns (scan), 0.652 ns against 0.5 ns (ing_clk); route-b: scan port skew passes, 411 ps on 42 pins, ing_clk 0.654 ns | sign-off | open |
-| electrical | Liberty and SDC limits | 117 outputs over their capacitance limit, 107 pins over 2.5 ns of slew (route-b: 73 and 40); 9 clock buffers with 16 sinks on route-b | sign-off | open |
-| routing | clean | 0 router and 0 antenna violations | sign-off, full-1; route-b | met |
-| LVS | clean | clean (SRAMs and pad cells as black boxes) | sign-off, full-1 | met on full-1 |
-| DRC | clean | full-1: 3 of 6 items, GFil.d at the 4 die corners, Metal2 and Metal3 coverage in 3 windows over the SRAM column (23.35% to 24.64% against 25%); route-b with the fill of 7ca13ff: those pass, and 4,724 Metal3 top-up squares are off the 5 nm grid, which the top-up from the global origin (not yet through the decks) avoids | sign-off | open |
-| size | about 30,000 instances | 28,346 synthesized cells, 815,025 um2 of cells after routing | sign-off, full-1 | closed at synthesis |
-| die | 1.4 tall to wide, 53% start | 2248 x 3147 um (7.07 mm2), core 1528 x 2423 um, 54.2% at the floorplan | floorplan check, full-1 | closed at placement |
-| keep-out | 300 x 300 um north-east, top metals only | no cells, rows or routed wires below TopMetal1 in final.odb; fill in the GDS not checked | `make check-final` on full-1's database | met in the database |
+| idle and 25% load power | at most 15% and 40% of full load | idle 15.2% and 25% load 39.6% of 14.558 mW (estimates: typical corner, route-s's final netlist and SPEF) | `make power-ratio` | open (idle) |
+| static IR drop | at most 1.6% at full-load power | passes, six pads per rail | sign-off | met |
+| clocks | 150 ps pin slew, port skew | 153.8 ps on 3 of 6,137 clock pins at the typical corner; ing_clk port skew 0.579 ns against 0.5 ns (2 of 21 port registers); scan port skew met | sign-off | open |
+| electrical | Liberty and SDC limits | slow corner: 71 pins over their capacitance limit (SRAM A_DOUT up to 160 fF against 64 fF, a buffer at 361 fF against 300 fF) and 32 over their slew limit (SRAM BIST data inputs 2.70 ns against 0.595 ns) | sign-off | open |
+| routing | clean | 0 router and 0 antenna violations | sign-off | met |
+| LVS | clean | clean (SRAMs and pad cells as black boxes) | sign-off | met |
+| DRC | clean | every rule passes on route-s's GDS, the SRAMs and pad cells as black boxes | sign-off | met |
+| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report (28,428 by sign-off's count), 806,978 um2 of cells after routing | sign-off; route stage | closed at synthesis |
+| die | 1.4 tall to wide, 53% start | 2249 x 3149 um (7.08 mm2), core 1528.80 x 2422.98 um, 54.7% after placement | floorplan and place stages | closed at placement |
+| keep-out | 300 x 300 um north-east, top metals only | no cells, rows or routed wires below TopMetal1 in route-s's final database; fill in the GDS not checked | `make check-final` | met in the database |
 | pads | 73, by side | 73 on their sides | floorplan check | closed at placement |
-| full scan | four chains on the data pads | 1505, 1505, 1505, 1504 flops; shift simulation passes on full-1's netlist and fails with a cut chain | `make scan-shift`, full-1 | met on full-1 |
-| memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL and in gatesim | bench; sign-off | met on full-1 |
-| four-state reset | no control output unknown | 8 outputs known over 2,000 cycles in Icarus on the RTL; fails without a reset | `make xcheck`, full-1 | met at RTL |
-| seal ring and fill | present | seal ring, metal fill and our own Activ and GatPoly fill in full-1's GDS | finish stage | met, DRC open |
+| full scan | four chains on the data pads | 1507, 1506, 1506, 1506 flops; shift simulation passes on route-s's netlist and fails with a cut chain | `make scan-shift` | met |
+| memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL and in gatesim | bench; sign-off | met |
+| four-state reset | no control output unknown | 8 outputs known over 2,000 cycles in Icarus on the RTL; fails without a reset | `make xcheck` | met at RTL |
+| seal ring and fill | present | seal ring, metal fill and our own Activ and GatPoly fill in route-s's GDS | finish stage | met |
 
 ## Worst paths
 
-From sign-off, slow corner unless noted:
+From sign-off of run route-s, slow corner unless noted:
 
 | run | check | slack | path |
 |---|---|---|---|
-| full-1 | setup, func | -2.687 ns | u_aligner.credit_pending[1] to u_mbist_g0.bist_wen, through the ECO's sg13g2_buf_1 into 487 fF |
-| full-1 | hold, scan | -1.216 ns | ing_data[2] to u_ingress.grant_mem[221], the first flop of a chain |
-| full-1 | output setup, tdo | -0.125 ns | tck pad 0.86 ns, clock to output 0.41 ns, tdo pad into 3 pF 3.25 ns |
-| route-b | setup, func | -0.934 ns | u_frag.segment_read_flow[3] to u_frag.backlog[959], sg13g2_buf_1 drivers on the flow decode |
-| route-b | hold, func, fast | -0.172 ns | frame_entry[69] to event_drop_length |
+| route-s | setup, func and bist | -2.439 ns | ing_data[3], its pad and 5 hold cells, 3 chain-head delay cells, to u_frag.remain[184]/SCD, bounded at one core period as an ingress crossing |
+| route-s, diagnostic | setup, func | -0.421 ns | u_frag.commit_read_flow[3] (sg13g2_sdfrbpq_1 into 166 fF, its clock lifted by 0.75 ns) to u_frag.backlog[218] |
+| route-s | hold, func | -0.151 ns | u_banks.bank_din_q[217] to bank 3's A_DIN[25] |
+| route-s | hold, func, fast | -0.051 ns | bist_g2[4] to u_frag.u_ctx_head's A_BIST_ADDR[1] |
+| route-s | hold, scan, fast | -0.036 ns | ing_data[0] to u_ingress.message_flow[6]/SCD, the first flop of chain 0 |
+| route-s | output setup, tdo | -0.126 ns | tck pad, the TDO register's clock to output, tdo pad into 3 pF |
+
+## RTL freeze
+
+The RTL is frozen at commit 2ef5dd0: the coarse clock gates that the power
+runs called for are its last change. Later RTL changes need a reason from a
+report, a review or a failing test. The outline at the freeze, from the
+floorplan stage at 53% starting utilization (standard cells 507,950 um2 and
+SRAMs 1,412,377 um2 over the core less the 300 x 300 um keep-out):
+
+| item | value |
+|---|---|
+| die | 2249 x 3149 um, 7,082,101 um2, height to width 1.400 |
+| core | 1528.80 x 2422.98 um, 3,704,253 um2 (3,614,253 um2 less the keep-out) |
+| synthesized cells | 28,375 |
 
 ## Using the repository
 
@@ -93,12 +114,18 @@ Other targets: `make bench` (the testbench runs alone), the flow stages
 `make synth floorplan pdn place spread dft cts hold scan_hold route eco finish`,
 `make model` (the Murphi models), `make latency`, `make checks` and
 `make checks-bad` (the four-state reset check, the power ratios and
-clock-gate coverage, and their seen failures), `make scan-shift`, and
+clock-gate coverage, and their seen failures), `make scan-shift`,
+`make check-final` and its bad inputs (`make check-scan-chains-bad`,
+`make check-scan-enable-bad`), and
 `make signoff`. That target builds every stage to the GDS, runs the full
 sign-off with `--record`, then the project's own checks and their bad inputs,
-and fails if any step failed. It runs for about five hours on 8 threads; on
-run full-1 it failed on sign-off's open items and on three own checks that
-have been fixed since (`runs/backend-third-pass.rst`).
+and fails if any step failed. On 8 threads the stages of route-s took
+2 h 22 min (route 43 min, ECO 46, finishing 28) and its sign-off run 68 min
+with 6 jobs, DRC most of it; the own checks take about 20 minutes. On run
+full-1 it failed on sign-off's open items and on three own checks that have
+been fixed since (record "Third back-end pass"); on route-s the own checks
+failed where its figures miss (the idle power ratio) and, until this
+revision's fix, on the scan-chain walk of the final database.
 
 Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator,
