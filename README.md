@@ -34,13 +34,15 @@ recorded from full-1, which are now recorded from route-s. `make signoff`
 from a clean checkout ran to the end once, on commit e41870a (run full-1,
 record "Third back-end pass"); on the frozen RTL it ran once (full-2) and
 stopped at the route stage's global-route gate, which the flow of fba99fc
-passes. Every known miss is listed in `signoff/pending`.
+passes. Since fba99fc the flow has changed only in comments and in the ECO
+stage dating the database it copies (so that `make` does not run it again),
+and the own checks gained a scan-enable trace and a deeper chain walk.
+Every known miss is listed in `signoff/pending`.
 
 ## Targets
 
 Sign-off figures come from the full `signoff run` of run route-s (RTL of
-2ef5dd0, flow of fba99fc) unless the
-row names another run. Figures of the project's own checks name their run;
+2ef5dd0, flow of fba99fc) unless the row names another run. Figures of the project's own checks name their run;
 power figures are estimates from a simulation at the typical corner.
 
 | target | limit | measured | source | state |
