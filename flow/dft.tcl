@@ -58,6 +58,34 @@ while {[llength $front]} {
 }
 puts "registers on tck: [llength $tck_registers]"
 
+# Ingress registers: everything clocked from the ing_clk pad through its
+# clock mux, buffers and inverters. Each chain begins at one of them.
+set ingress_registers {}
+set front [list [[[flow_port_pad ing_clk] findITerm p2c] getNet]]
+set seen {}
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend ingress_registers [$inst getName]
+      }
+    } elseif {[[$inst getMaster] isCore]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "registers on ing_clk: [llength $ingress_registers]"
+
 set scan_enable [[[flow_port_pad scan_en] findITerm p2c] getNet]
 
 # Scan flops in place of the plain ones, same name, place and connections
@@ -110,11 +138,45 @@ foreach flop $scan_flops {
   lappend seconds [[lindex $next 0] getName]
 }
 
+# Chain heads. Chain i begins at the ingress register nearest the ing_data[i]
+# pad, so that the scan input's path stays inside ing_clk in the functional
+# mode, on a short wire. On route-s chain 3 began at a core register 1.4 mm
+# north of its pad, and that path read -2.439 ns at the slow corner as an
+# ingress crossing. Synchroniser stages are not heads.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set heads {}
+set head_names {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set pad_box [[flow_port_pad "ing_data\[$chain\]"] getBBox]
+  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  foreach flop $scan_flops {
+    set name [$flop getName]
+    if {$name ni $ingress_registers || $name in $seconds || $name in $head_names
+        || [dict exists $second_of $name]} continue
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    flow_fail "no ingress register left to begin chain $chain"
+  }
+  lappend heads $best
+  lappend head_names [$best getName]
+  puts [format "chain %d head %s, %.0f um from ing_data\[%d\]" $chain [$best getName] \
+    [expr {$best_distance / double($dbu)}] $chain]
+}
+
 # Units to order: single flops, and first and second stages as pairs
 set units {}
 foreach flop $scan_flops {
   set name [$flop getName]
-  if {$name in $seconds} continue
+  if {$name in $seconds || $name in $head_names} continue
   set members [list $flop]
   if {[dict exists $second_of $name]} {
     lappend members [dict get $second_of $name]
@@ -124,14 +186,15 @@ foreach flop $scan_flops {
 }
 puts "synchroniser pairs kept together: [dict size $second_of]"
 
-# Four bands from south to north, as equal in flops as the pairs allow
+# Four bands from south to north, as equal in flops as the pairs allow; each
+# band is one flop short of its chain, whose head comes first
 set total [llength $scan_flops]
 set units [lsort -integer -index 1 $units]
 set bands {}
 set band {}
 set count 0
 set chain 0
-set target [expr {($total + 3 - $chain) / 4}]
+set target [expr {($total + 3 - $chain) / 4 - 1}]
 set held {}
 foreach unit $units {
   set size [llength [lindex $unit 2]]
@@ -151,17 +214,17 @@ foreach unit $units {
     foreach item $band {
       incr count [llength [lindex $item 2]]
     }
-    set target [expr {($total + 3 - $chain) / 4}]
+    set target [expr {($total + 3 - $chain) / 4 - 1}]
   }
 }
 lappend bands [concat $band $held]
 
 # Within a band, columns from west to east, up and down in turn, so that
-# each chain begins near its ingress pad and ends near the egress pads
-set column_width [expr {round(40.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+# each chain runs from the ingress side and ends near the egress pads
+set column_width [expr {round(40.0 * $dbu)}]
 set core [$block getCoreArea]
 set chains {}
-foreach band $bands {
+foreach band $bands head $heads {
   set keyed {}
   foreach unit $band {
     lassign $unit x y members
@@ -169,7 +232,7 @@ foreach band $bands {
     set along [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $along $members]
   }
-  set order {}
+  set order [list $head]
   foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend order {*}[lindex $unit 2]
   }

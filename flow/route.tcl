@@ -89,16 +89,30 @@ puts [format "global route: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Wire delay now known: repair what the global route shows, then route the
-# changed nets again
+# changed nets again.
+#
+# Margins. Sign-off reads detailed routes, extracted at the slow corner with
+# maximum RC, which the global route's estimate does not see. On route-s the
+# repairs here left every functional endpoint with setup slack of 0 ns or more
+# and hold slack of 0.045 ns, and sign-off then read setup -0.421 ns
+# (105 endpoints), hold -0.151 ns at the slow corner (bank 3's data inputs),
+# SRAM data outputs loaded to 65-160 fF against their 64 fF limit and SRAM
+# inputs with up to 0.85 ns of slew against 0.595 ns. The repairs here
+# therefore keep 0.5 ns of setup, 0.2 ns of hold, 40% of capacitance and 30%
+# of slew in hand.
+set route_setup_margin 0.5
+set route_hold_margin 0.2
 global_route -start_incremental
-flow_repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 40
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 # Hold at both corners: the branches' latencies grow with the corner, so a
-# few skew-bound paths miss at the slow one too. Hold cells kept 0.2 ns of
-# setup slack, and setup is repaired again after them: without both, hold
-# repair here took setup from -0.20 to -0.94 ns.
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -max_buffer_percent 5
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# few skew-bound paths miss at the slow one too. Hold cells keep the setup
+# margin, and setup is repaired again after them: without both, hold repair
+# here took setup from -0.20 to -0.94 ns.
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin -max_buffer_percent 5
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/route_congestion_repair.rpt
