@@ -311,3 +311,33 @@ and extraction. A record of each deciding run is in this folder.
      - n/a; constrained fails (unbounded chain crossings)
      - n/a
      - Fifth back-end pass
+   * - full-3
+     - 2ef5dd0, ``make signoff`` on a clean checkout of 00625dc, 8 threads
+     - every stage, full ``signoff run``, own checks
+     - -2.439 (sign-off, as route-s)
+     - -17.78
+     - -0.151 (as route-s)
+     - 0
+     - every rule passes; LVS passes
+     - 806,978
+     - Sixth back-end pass
+   * - heads-1
+     - 2ef5dd0, chains from ingress registers, route-stage margins, 4 threads
+     - detailed route (ECO not run), sign-off of slack, clocks, electrical
+     - -0.126 (sign-off, tdo only; registers +0.181)
+     - -0.126 (flow extraction)
+     - +0.222 (fast +0.048; scan +0.027 fast)
+     - 0
+     - 0, no antenna violation
+     - 899,146
+     - Sixth back-end pass
+   * - sizes-1
+     - as heads-1, clock-tree buffers sized by slew, 4 threads
+     - detailed route (ECO not run), sign-off of slack, clocks, electrical
+     - -0.758 (sign-off, chain heads' scan inputs)
+     - -0.124 (flow extraction, tdo)
+     - +0.040 (flow extraction); scan -0.020 fast
+     - 0
+     - 0, no antenna violation
+     - 840,967
+     - Sixth back-end pass

@@ -18,31 +18,33 @@ keep-out in the north-east corner, ingress pads on the west and egress on the
 east. The placed design is in `runs/place.png`.
 
 **Status: not signed off.** RTL is frozen at commit 2ef5dd0 (see "RTL
-freeze" below). The latest complete run, route-s, took that RTL through
-every flow stage of commit fba99fc from an empty `build/` on 8 threads, to
-the sealed and filled GDS, and through the full sign-off run and the
-project's own checks (record "Fifth back-end pass"). Its finishing stage and
-sign-off ran on a copy of the ECO stage's database, which is the routed
-database unchanged; the finishing stage of the same build gave the same
-netlist, DEF and SPEF. Sign-off passed 25 checks, among them
-bench, gatesim (BIST included), equiv, rtl, mutants, coverage, crossings in
-all three modes, sdc, constrained, exceptions, antenna, routing, ir, LVS and
-every DRC rule, and left slack, clocks and electrical open. Its DRC and
-record checks failed only on what had changed since full-1: the pending row
-for DRC, which nothing failed any more and which is removed, and the figures
-recorded from full-1, which are now recorded from route-s. `make signoff`
-from a clean checkout ran to the end once, on commit e41870a (run full-1,
-record "Third back-end pass"); on the frozen RTL it ran once (full-2) and
-stopped at the route stage's global-route gate, which the flow of fba99fc
-passes. Since fba99fc the flow has changed only in comments and in the ECO
-stage dating the database it copies (so that `make` does not run it again),
-and the own checks gained a scan-enable trace and a deeper chain walk.
-Every known miss is listed in `signoff/pending`.
+freeze" below). `make signoff` ran to the end from a clean checkout of
+commit 00625dc on 8 threads (run full-3, record "Sixth back-end pass"):
+every flow stage to the sealed and filled GDS, the full sign-off run with
+`--record`, and the project's own checks. full-3 repeats route-s (record
+"Fifth back-end pass") exactly: the same final netlist and DEF, and the same
+SPEF but for its date. Its sign-off verdict is OPEN: 26 checks pass, DRC and LVS
+among them, and slack, clocks and electrical are open with route-s's
+figures. Every known miss is listed in `signoff/pending`.
+
+This revision's flow differs from full-3's in two stages, both run on the
+frozen RTL in run heads-1 (4 threads, its ECO stage not run, sign-off with
+`--only slack,clocks,electrical`): each scan chain begins at the ingress
+register nearest its scan input pad, and the route stage's repairs at global
+route keep margins of 0.5 ns of setup, 0.2 ns of hold, 40% of capacitance and
+30% of slew for what detailed routing and sign-off's maximum-RC extraction
+add. On heads-1 setup and hold pass in every mode and corner except the TDO
+output (-0.126 ns), clock-pin slew passes, the power ratios pass (own
+check, estimates: idle 15.0%, though idle power is unchanged and full-load
+power rose with 4,745 more hold cells), and 18 capacitance and 12 slew pins at SRAM pins, the ing_clk port
+skew (0.583 ns) and a new scan-mode port skew miss (1.345 ns on 95
+registers) remain. `make signoff` has not yet run on this flow.
 
 ## Targets
 
-Sign-off figures come from the full `signoff run` of run route-s (RTL of
-2ef5dd0, flow of fba99fc) unless the row names another run. Figures of the project's own checks name their run;
+Sign-off figures come from the full `signoff run` of run full-3 (RTL of
+2ef5dd0, flow of 00625dc), whose database is route-s's, unless the row names
+another run; figures named route-s are the same in full-3. Figures of the project's own checks name their run;
 power figures are estimates from a simulation at the typical corner.
 
 | target | limit | measured | source | state |
@@ -76,7 +78,11 @@ power figures are estimates from a simulation at the typical corner.
 
 ## Worst paths
 
-From sign-off of run route-s, slow corner unless noted:
+From sign-off of run route-s, whose database full-3 repeats, slow corner
+unless noted. On heads-1 (this revision's flow, partial sign-off) the only
+negative slack is tdo's, -0.126 ns; its worst register path is +0.181 ns
+(u_frag.segment_read_flow[0] to u_frag.backlog[319]) and its worst hold
++0.027 ns (rst_n to the core reset synchroniser, scan mode, fast corner).
 
 | run | check | slack | path |
 |---|---|---|---|
@@ -121,13 +127,13 @@ clock-gate coverage, and their seen failures), `make scan-shift`,
 `make check-scan-enable-bad`), and
 `make signoff`. That target builds every stage to the GDS, runs the full
 sign-off with `--record`, then the project's own checks and their bad inputs,
-and fails if any step failed. On 8 threads the stages of route-s took
-2 h 22 min (route 43 min, ECO 46, finishing 28) and its sign-off run 68 min
-with 6 jobs, DRC most of it; the own checks take about 20 minutes. On run
-full-1 it failed on sign-off's open items and on three own checks that have
-been fixed since (record "Third back-end pass"); on route-s the own checks
-failed where its figures miss (the idle power ratio) and, until this
-revision's fix, on the scan-chain walk of the final database.
+and fails if any step failed. On run full-3 (8 threads, commit 00625dc, on a
+machine shared with two 4-thread runs) it took 263 minutes: the stages
+2 h 57 min (route 54 min, ECO 66, finishing 28), the sign-off run 70 min with
+8 jobs, DRC most of it, and the own checks 16 min. It ended with
+`make signoff: failed: power-ratio`, the one own check whose figure misses;
+sign-off's verdict was OPEN, every failing item on the pending list. On
+route-s alone on the machine the stages took 2 h 22 min.
 
 Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator,
