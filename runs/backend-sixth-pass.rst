@@ -154,6 +154,14 @@ power ratios, idle / 25% load      15.2% /      15.0% / 39.4% of 14.798 mW
                                    39.6%        (2.216 and 5.838 mW)
 =================================  ===========  ===========================
 
+The same flow on 8 threads (run heads-8, from the scan stage on full-3's
+placed database) repeated heads-1 line for line as far as it was read: the
+chain heads, the clock tree, hold and scan hold stages (1,480 and 1,704 hold
+cells, 16 head delay cells), the route stage's global route and repairs
+(setup -0.205 ns, hold 0.103 ns after them) and the first detailed route
+(0 violations, then 43 antenna nets). It was still in antenna repair when
+this record was written, so its later figures are not known.
+
 Setup and hold now pass everywhere but at tdo. The idle ratio passes, but
 not because idle power fell (2.216 mW against 2.214 mW): full-load power
 rose by 0.24 mW with the extra hold cells. The scan port skew miss is new;

@@ -341,3 +341,13 @@ and extraction. A record of each deciding run is in this folder.
      - 0, no antenna violation
      - 840,967
      - Sixth back-end pass
+   * - heads-8
+     - as heads-1 on 8 threads, from full-3's placed database
+     - read up to the first detailed route and antenna check
+     - -0.205 (global route, tdo), as heads-1
+     - n/a
+     - +0.103 (global route), as heads-1
+     - 0
+     - 0 after the first detailed route; 43 antenna nets, as heads-1
+     - n/a
+     - Sixth back-end pass
