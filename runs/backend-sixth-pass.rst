@@ -37,7 +37,7 @@ and its final netlist and DEF have the same SHA-256 as route-s's; its SPEF
 differs only in the date line. The stage times differ from route-s's because
 two other runs shared the machine (8 + 4 + 4 threads on 15 cores).
 
-The full ``signoff run`` (8 jobs, 70 minutes, DRC 4,171 s of it) gave::
+The full ``signoff run`` (8 jobs, 70 minutes; DRC was the last check to end, at 4,171 s) gave::
 
   SIGNOFF OPEN skagit_chip (not signed off): 26 passed; open: slack,
   clocks, electrical; not applicable: frozen, rebuilt, levels, faults,
@@ -119,7 +119,8 @@ slew in hand. Run heads-1 has both changes::
   hold: 5202 endpoints under the margin; RSZ-0064, hold +0.103 ns
   global route after repair: setup -0.205 ns (tdo), hold 0.103 ns
 
-The hold repair stops at its buffer limit (5% of the instances): heads-1's
+The hold repair ended with RSZ-0064 (not every endpoint within the margin)
+at +0.103 ns, and the route stage added about 2,000 cells in it: heads-1's
 routed database has 6,609 hold cells against route-s's 1,864, and
 standard-cell area after routing is 899,146 um2 against 806,978 um2. The
 route stage took 8,530 s on 4 threads (route-s 2,565 s on 8); detailed
@@ -164,9 +165,11 @@ this record was written, so its later figures are not known.
 
 Setup and hold now pass everywhere but at tdo. The idle ratio passes, but
 not because idle power fell (2.216 mW against 2.214 mW): full-load power
-rose by 0.24 mW with the extra hold cells. The scan port skew miss is new;
-heads-1's clock tree was built on 4 threads and differs from the 8-thread
-tree of route-s, and the miss has not been traced yet. The remaining
+rose by 0.24 mW with the extra hold cells. The scan port skew miss is new:
+the late registers, the banks' write-data registers behind two chained clock
+gates, have the same chain of tree cells as on route-s but arrive up to
+0.43 ns later, so the difference lies in the routed clock wires; it has not
+been traced further. The remaining
 electrical misses are SRAM output loads and a few SRAM input slews (the
 BIST enables of u_free and u_link, u_free's A_DIN[0]) whose nets the
 detailed routes made longer than the global route showed.
