@@ -243,6 +243,56 @@ set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]
 # From here on the clock arrivals and the repairs rest on a global route
 flow_global_route cts
 
+# Gate outputs. A clock gate with eight registers or fewer gets no root buffer
+# above, yet the tree builder may still put its first buffer far off when the
+# gate's loads are other gates spread along the macro column: on run heads-1
+# clock_gate_twin_33 (sg13g2_slgcp_1) drove 253 fF to its tree with 1.6 ns of
+# slew and 1.1 ns of delay at the slow corner, and the 95 registers behind it
+# (u_banks.bank_din_q) arrived 1.345 ns after the scan mode's mean, against
+# 1.2 ns. Each clock gate or test-mode mux whose output slews more than
+# 0.3 ns at the slow corner on the global route's wires gets a sg13g2_buf_16
+# beside it, which drives the gate's net from there.
+set slow_gates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    set output GCLK
+  } elseif {[string match *u_clk_*_mux.u_mux $name]} {
+    set output X
+  } else {
+    continue
+  }
+  set slew [get_property [get_pins $name/$output] slew_max]
+  if {[string is double -strict $slew] && $slew > 0.3} {
+    lappend slow_gates [list $inst $output $slew]
+  }
+}
+flow_edit_begin
+set gate_outputs 0
+foreach item $slow_gates {
+  lassign $item inst output slew
+  set net [[$inst findITerm $output] getNet]
+  set loads [net_sinks $net]
+  if {![llength $loads]} continue
+  set buffer [odb::dbInst_create $block $root_master "clock_gate_out_$gate_outputs"]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block "clock_gate_out_${gate_outputs}_net"]
+  $driven setSigType CLOCK
+  [$buffer findITerm X] connect $driven
+  foreach load $loads {
+    $load disconnect
+    $load connect $driven
+  }
+  [$buffer findITerm A] connect $net
+  puts [format "gate output: %s slewed %.2f ns, now drives %s" [$inst getName] $slew [$buffer getName]]
+  incr gate_outputs
+}
+global_connect
+detailed_placement
+flow_edit_end
+puts "gate outputs buffered: $gate_outputs"
+
 # Ingress clock. In scan mode the ingress registers take clk_core through the
 # test-mode mux, from a leaf of the core's tree, and in the functional mode
 # ing_clk straight from its pad. The scan inputs' hold delay is bought against
@@ -379,6 +429,78 @@ dict for {clock mean} $means {
   puts [format "clock lift: %s mean arrival %.2f ns" $clock $mean]
 }
 puts "clock lift: $lifted leaves, $lift_cells delay cells, $topped topped up"
+
+# Ingress port registers. Sign-off holds the registers that sample the ingress
+# pads to 0.5 ns of their own mean arrival, a mean that the lift above does
+# not see: it averages every ing_clk register, synchronisers included, which
+# arrive earlier. On runs route-s and heads-1 u_ingress.beat_sof, lifted once,
+# still came 0.58 ns before the port registers' mean at the slow corner. The
+# registers fed from ing_data, ing_sof and ing_valid (through buffers and
+# delay cells only) are found from their pads, and a leaf of theirs more than
+# 0.3 ns before their mean gets one more delay cell for each 0.55 ns short.
+set port_registers {}
+foreach port [concat ing_sof ing_valid [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat "ing_data\[" $bit "\]"}]] {
+  set nets [list [[[flow_port_pad $port] findITerm p2c] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [net_sinks $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(sdf|dfr)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        dict set port_registers [$inst getName] 1
+      } elseif {[regexp {^sg13g2_(buf|dlygate|dlyg)} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+}
+if {[dict size $port_registers] < 18} {
+  flow_fail "ingress port registers: [dict size $port_registers] found from the ingress pads"
+}
+set port_leaves {}
+set port_arrivals {}
+foreach name [dict keys $port_registers] {
+  set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
+  lappend port_arrivals $arrival
+  dict lappend port_leaves [[[[$block findInst $name] findITerm CLK] getNet] getName] $arrival
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+flow_edit_begin
+set port_lifted 0
+dict for {name values} $port_leaves {
+  set values [lsort -real $values]
+  set short [expr {$port_mean - [lindex $values [expr {[llength $values] / 2}]]}]
+  if {$short <= 0.3} continue
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  set count [expr {max(1, int($short / $lift_step + 0.5))}]
+  if {$driver ne "" && [string match clock_lift_* [[$driver getInst] getName]] && \
+      [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_4"} {
+    # A lifted leaf: the delay cells go ahead of its lift buffer
+    set buffer_input [[$driver getInst] findITerm A]
+    set source [$buffer_input getNet]
+    $buffer_input disconnect
+    for {set step 0} {$step < $count} {incr step} {
+      set cell [odb::dbInst_create $block $delay_cell "clock_port_lift_${port_lifted}_$step"]
+      $cell setLocation {*}[[$driver getInst] getLocation]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $source
+      set source [odb::dbNet_create $block "clock_port_lift_${port_lifted}_${step}_net"]
+      $source setSigType CLOCK
+      [$cell findITerm X] connect $source
+    }
+    $buffer_input connect $source
+  } else {
+    delay_leaf $net $count
+  }
+  puts [format "ingress port leaf %s: %.2f ns before the port registers' mean, %d delay cells" $name $short $count]
+  incr port_lifted
+}
+global_connect
+detailed_placement
+flow_edit_end
+puts [format "ingress port registers: %d, mean arrival %.2f ns, %d leaves lifted" \
+  [dict size $port_registers] $port_mean $port_lifted]
 
 # Leaf slews. Sign-off holds clock pins to 150 ps at the typical corner; the
 # first routed run had 37 pins over it, behind lift buffers and clock gates
