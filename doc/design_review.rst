@@ -63,11 +63,11 @@ Plan review
      - TDO is specified into 3 pF, the next device of a JTAG chain, so the pad
        takes about 3.0 ns. The TDO register sits at its pad, clocked straight
        from the tck pad, and is listed under ``[[timing.offset]]``.
-     - sign-off timing in func, scan and bist. On runs route-s and full-3, the
-       frozen RTL through the whole flow and sign-off (records "Fifth
-       back-end pass" and "Sixth back-end pass", the same database), tdo
-       misses its output setup by 0.126 ns at the slow corner in
-       every mode, as on full-1 (0.125 ns): the tck pad takes 0.86 ns and the
+     - sign-off timing in func, scan and bist. On run full-4 (record
+       "Seventh back-end pass"), the frozen RTL through the whole flow and
+       sign-off from a clean checkout, tdo misses its output setup by
+       0.126 ns at the slow corner in every mode, as on route-s and full-3
+       (0.126 ns) and full-1 (0.125 ns): the tck pad takes 0.86 ns and the
        tdo pad 3.25 ns into 3 pF, more than the plan's estimates. Three
        attempts are recorded; the miss is listed in signoff/pending.
    * - R5
@@ -119,13 +119,12 @@ Plan review
        fail in scan mode.
      - tck is defined at 50 ns in scan mode too, with the TAP budgets and the
        crossing bounds.
-     - sign-off timing in scan. On runs route-s and full-3 the scan SDC passes the sdc,
+     - sign-off timing in scan. On run full-4 the scan SDC passes the sdc,
        constrained, exceptions and crossings checks, tck is clocked, and tdi,
-       tms and tdo are timed; scan setup is met, and scan hold misses by
-       0.036 ns at most (6 endpoints, full-1: -1.216 ns at the chains' first
-       flops), listed in signoff/pending. On run heads-1 (chains that begin
-       at ingress registers) scan hold is met, and scan setup except at the
-       tdo output.
+       tms and tdo are timed; scan hold is met (+0.090 ns at the fast corner,
+       against -0.036 ns on route-s and full-3 and -1.216 ns on full-1 at
+       the chains' first flops), and scan setup everywhere but at the tdo
+       output.
    * - R10
      - low
      - Egress hold at the fast corner. The output pad falls 0.33 ns faster
@@ -133,10 +132,10 @@ Plan review
        arrives early at its pin, and hold misses by about 0.3 ns.
      - Each egress data bit gets about 0.6 ns more delay than eg_clk, as delay
        cells placed by the flow's script. Setup keeps about 8 ns of slack.
-     - sign-off timing in func and bist, fast corner. On runs route-s and full-3 every
-       egress output meets hold and setup at every corner with the delay
-       cells, and of the outputs only tdo misses setup; the run is not
-       signed off as a whole.
+     - sign-off timing in func and bist, fast corner. On run full-4 every
+       egress output meets hold (+0.225 ns at the fast corner) and setup at
+       every corner with the delay cells, and of the outputs only tdo misses
+       setup; the run is not signed off as a whole.
    * - R11
      - low
      - The 14 north pads (1,120 um) do not fit in the west half of the

@@ -12,9 +12,9 @@ Run full-3 is ``make signoff THREADS=8`` on a fresh clone of commit 00625dc
 (RTL of 2ef5dd0), with ``build/`` a link to an empty folder. Every flow
 stage ran, from synthesis to the GDS:
 
-=============  ======  ==============================================
+============  =======  =============================================
 stage          time    result
-=============  ======  ==============================================
+============  =======  =============================================
 synth           31 s   28,375 cells
 floorplan       12 s   2249 x 3149 um
 pdn              8 s
@@ -28,7 +28,7 @@ route         3216 s   0 router and 0 antenna violations
 eco           3980 s   reroute: setup -1.046 ns, hold -0.729 ns;
                        kept the routed database
 finish        1696 s   sealed and filled GDS
-=============  ======  ==============================================
+============  =======  =============================================
 
 The run repeats route-s exactly. Its route stage report is the same file as
 route-s's (setup -0.124 ns, TNS -0.697 ns, hold -0.158 ns at the slow corner

@@ -351,3 +351,33 @@ and extraction. A record of each deciding run is in this folder.
      - 0 after the first detailed route; 43 antenna nets, as heads-1
      - n/a
      - Sixth back-end pass
+   * - lift-1
+     - 2ef5dd0, flow of 0c04f80 (gate outputs buffered, ingress port lift), 8 threads
+     - clock tree; stopped in the scan hold stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Seventh back-end pass
+   * - full-4
+     - 2ef5dd0, ``make signoff`` on a clean checkout of 41c15af, 8 threads
+     - every stage, full ``signoff run``, own checks
+     - -0.126 (sign-off, tdo only; registers +0.216)
+     - -0.124 (flow extraction)
+     - +0.102 (fast +0.057; scan +0.090 fast)
+     - 0
+     - every rule passes; LVS passes
+     - 893,155
+     - Seventh back-end pass
+   * - pins-1
+     - as full-4, a buffer at each SRAM pin and a 10% hold buffer limit at the route stage, 4 threads
+     - detailed route (ECO not run), sign-off of slack, clocks, electrical
+     - -0.126 (sign-off, tdo only; registers +0.082)
+     - -0.124 (flow extraction)
+     - +0.072 (fast +0.090); scan removal -0.040 fast
+     - 0
+     - 0, no antenna violation
+     - 902,747
+     - Seventh back-end pass
