@@ -64,7 +64,7 @@ run; power figures are estimates from a simulation at the typical corner.
 | routing | clean | 0 router and 0 antenna violations, 0 opens and shorts on 43,495 signal nets | sign-off | met |
 | LVS | clean | clean (SRAMs and pad cells as black boxes) | sign-off | met |
 | DRC | clean | every rule passes on full-4's GDS (863 KLayout rules and density), the SRAMs and pad cells as black boxes | sign-off | met |
-| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report, 893,155 um2 of cells after routing (6,245 of them hold cells) | sign-off; route stage | closed at synthesis |
+| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report, 893,155 um2 of cells after routing, among them 6,245 hold cells | sign-off; route stage | closed at synthesis |
 | die | 1.4 tall to wide, 53% start | 2249 x 3149 um (7.08 mm2), core 1528.80 x 2422.98 um, 54.7% after placement | floorplan and place stages | closed at placement |
 | keep-out | 300 x 300 um north-east, top metals only | no cells, rows or shapes on Metal1 to Metal5 in full-4's final database; fill in the GDS not checked | `make check-final` | met in the database |
 | pads | 73, by side | 73 on their sides | floorplan check | closed at placement |
