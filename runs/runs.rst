@@ -381,3 +381,23 @@ and extraction. A record of each deciding run is in this folder.
      - 0, no antenna violation
      - 902,747
      - Seventh back-end pass
+   * - t1
+     - as full-4, its ECO stage's rerouted database finished, 8 threads
+     - finishing, sign-off of slack, clocks, electrical; power ratios
+     - -0.1265 (sign-off, tdo); scan removal -0.077 fast
+     - n/a
+     - n/a
+     - 0
+     - 0, no antenna violation
+     - n/a
+     - Eighth back-end pass
+   * - eco-1
+     - 2ef5dd0, ``make signoff`` on 78c3a53 from full-4's databases up to the route stage, 8 threads
+     - ECO (rerouted design dropped), finishing, full ``signoff run``, own checks
+     - -0.126 (sign-off, tdo only), as full-4
+     - -0.124 (flow extraction)
+     - as full-4
+     - 0
+     - as full-4
+     - 893,155
+     - Eighth back-end pass

@@ -28,9 +28,13 @@ corner); the open items are that output, the ing_clk port skew (0.594 ns
 against 0.5 ns on 2 of 20 registers), the clock-pin slew at 2 of 6,137
 pins (209 ps against 150 ps at the typical corner, one leaf net that
 crosses a channel of the macro column), and 18 capacitance and 9 slew
-misses at SRAM pins. Of the project's own checks only the power ratio misses: idle power is 15.05% of full-load power against 15% (estimate). Every known miss is listed in `signoff/pending`. The flow and RTL
-have not changed since commit 41c15af, so `make signoff` on this revision
-repeats full-4.
+misses at SRAM pins. Of the project's own checks only the power ratio misses: idle power is 15.05% of full-load power against 15% (estimate). Every known miss is listed in `signoff/pending`. Since then only
+the ECO stage changed (commit 78c3a53). Run eco-1, `make signoff` on that
+commit from full-4's databases up to the route stage (their inputs
+unchanged), rerouted its edits cleanly but dropped the result by the
+stage's keep rule (setup -0.744 ns on repair buffers sized against unloaded
+nets), so its final database and every figure are full-4's (record "Eighth
+back-end pass").
 
 Run pins-1, a trial on 4 threads with a buffer at each SRAM pin in the route
 stage (not yet in the flow; its ECO stage not run, sign-off with
