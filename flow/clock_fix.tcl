@@ -112,3 +112,174 @@ proc flow_strengthen_clock_drivers {prefix limit} {
   }
   return [list $upsized $beside]
 }
+
+# Registers whose data input is reached from the given input ports, through
+# the pads, buffers, hold cells and logic but not through a scan input
+proc flow_port_registers_from {net depth} {
+  if {$depth > 24 || [dict exists $::flow_port_seen [$net getName]]} {
+    return {}
+  }
+  dict set ::flow_port_seen [$net getName] 1
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} continue
+    if {[regexp {^sg13g2_(sdf|dfr)} [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found {*}[flow_port_registers_from [$out getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc flow_port_registers {patterns} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach port [get_ports $patterns] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set ::flow_port_seen {}
+    foreach pad_iterm [[$bterm getNet] getITerms] {
+      foreach out [[$pad_iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          foreach inst [flow_port_registers_from [$out getNet] 0] {
+            dict set registers [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# The first clock gate above a clock pin's net, or ""
+proc flow_gate_above {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A0]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Ungated clock buffers. At idle every clock gate is closed, and the tree
+# above the gates is what still switches: on full-4 it was 1.49 of the
+# 2.21 mW at idle, and the idle ratio missed its 15%. The tree builder makes
+# every buffer a sg13g2_buf_16, many of them driving a few tens of fF, where
+# most of their power is their own internal power. A buffer with no clock
+# gate above it is made a sg13g2_buf_4 if its load is under the first limit
+# (pF) at the given scene, or a sg13g2_buf_8 under the second. Buffers below
+# a gate are left alone: smaller gated buffers lower full-load power more
+# than idle power (run sizes-1). Returns the number of buffers made smaller.
+proc flow_size_ungated_clock_buffers {scene small_limit medium_limit} {
+  set block [ord::get_db_block]
+  set small [[ord::get_db] findMaster sg13g2_buf_4]
+  set medium [[ord::get_db] findMaster sg13g2_buf_8]
+  set resized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    if {[flow_gate_above [[$inst findITerm A] getNet]] ne ""} continue
+    set pin [sta::find_pin "[$inst getName]/X"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set load [[$pin net] capacitance $scene max]
+    if {$load < $small_limit * 1e-12} {
+      lappend resized [list $inst $small]
+    } elseif {$load < $medium_limit * 1e-12} {
+      lappend resized [list $inst $medium]
+    }
+  }
+  foreach item $resized {
+    lassign $item inst master
+    $inst swapMaster $master
+  }
+  return [llength $resized]
+}
+
+# A clock pin's slew on a leaf whose driver is already the strongest buffer
+# comes from the wire. On full-4 a sg13g2_buf_16 drove five registers over
+# 666 um, across a channel of the macro column, and its two farthest clock
+# pins saw 209 ps at the typical corner against 150 ps. Each buffer-driven
+# clock net with a register clock pin over the given slew at the slow corner
+# and a sink farther than the given distance (um) from its driver gets a twin
+# on the same input, placed among the far sinks, which takes the sinks
+# farther than half the net's reach. Returns the number of twins.
+proc flow_twin_far_sinks {prefix limit reach} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]]} continue
+    set slew [get_property [sta::find_pin "[$inst getName]/CLK"] slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    dict set nets [[[$inst findITerm CLK] getNet] getName] 1
+  }
+  set twins 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x0 y0
+    set ranked {}
+    set longest 0
+    foreach load [net_sinks $net] {
+      lassign [[$load getInst] getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      lappend ranked [list $distance $load]
+      set longest [expr {max($longest, $distance)}]
+    }
+    if {$longest < $reach * 1000 || [llength $ranked] < 2} continue
+    set far {}
+    foreach item $ranked {
+      if {[lindex $item 0] > $longest / 2} {
+        lappend far [lindex $item 1]
+      }
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] "${prefix}_$twins"]
+    set xs {}
+    set ys {}
+    foreach load $far {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $twin setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
+      [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $twin setPlacementStatus PLACED
+    set driven [odb::dbNet_create $block "${prefix}_${twins}_net"]
+    $driven setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $driven
+    foreach load $far {
+      $load disconnect
+      $load connect $driven
+    }
+    incr twins
+  }
+  return $twins
+}

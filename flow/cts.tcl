@@ -192,6 +192,94 @@ clock_tree_synthesis \
   -apply_ndr none
 puts "clock twins: [flow_twin_clock_drivers clock_twin]"
 
+# Ingress port registers. Sign-off holds the registers on a clock's port
+# paths to within 0.5 ns of their mean arrival. The tree builder gave
+# u_ingress.beat_sof and beat_valid, each alone behind its own gate, two
+# stages fewer than beat_data, and on full-4 they arrived 0.59 ns early.
+# Every ingress port register is therefore clocked through one structure,
+# built here by hand: one sg13g2_buf_8 feeds all their gates, and below each
+# gate a sg13g2_buf_8 drives sg13g2_buf_4 leaves of at most eight registers,
+# all placed with the registers at the west edge.
+set port_registers [flow_port_registers {ing_valid ing_sof ing_data[*]}]
+set port_gates {}
+foreach inst $port_registers {
+  set gate [flow_gate_above [[$inst findITerm CLK] getNet]]
+  if {$gate eq ""} {
+    flow_fail "ingress port register [$inst getName] has no clock gate above it"
+  }
+  dict lappend port_gates [$gate getName] $inst
+}
+set xs {}
+set ys {}
+foreach inst $port_registers {
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set port_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set port_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+proc port_clock_cell {master name input} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation $::port_x $::port_y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$cell findITerm X] connect $output
+  return $output
+}
+
+# The feed takes the place of the gate with the most port registers on its net
+set reference ""
+dict for {name insts} $port_gates {
+  if {$reference eq "" || [llength $insts] > [llength [dict get $port_gates $reference]]} {
+    set reference $name
+  }
+}
+set feed [port_clock_cell sg13g2_buf_8 clock_port_feed   [[[$block findInst $reference] findITerm CLK] getNet]]
+
+set leaves 0
+dict for {name insts} $port_gates {
+  set gate [$block findInst $name]
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect $feed
+  $gate setLocation $port_x $port_y
+
+  # The registers leave the old branch, and buffers left without a load go
+  foreach inst $insts {
+    set old [[$inst findITerm CLK] getNet]
+    [$inst findITerm CLK] disconnect
+    while {[llength [net_sinks $old]] == 0} {
+      set driver [net_driver $old]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+      set buffer [$driver getInst]
+      set above [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old
+      set old $above
+    }
+  }
+
+  set branch [port_clock_cell sg13g2_buf_8 clock_port_branch_$leaves [[$gate findITerm GCLK] getNet]]
+  set count [expr {([llength $insts] + 7) / 8}]
+  set per_leaf [expr {([llength $insts] + $count - 1) / $count}]
+  for {set first 0} {$first < [llength $insts]} {incr first $per_leaf} {
+    set leaf [port_clock_cell sg13g2_buf_4 clock_port_leaf_$leaves $branch]
+    foreach inst [lrange $insts $first [expr {$first + $per_leaf - 1}]] {
+      [$inst findITerm CLK] connect $leaf
+    }
+    incr leaves
+  }
+}
+puts "ingress port registers: [llength $port_registers] behind [dict size $port_gates] gates, $leaves leaves"
+set port_leaf_nets {}
+foreach inst $port_registers {
+  dict set port_leaf_nets [[[$inst findITerm CLK] getNet] getName] 1
+}
+global_connect
+detailed_placement
+
 # TDO branch: the inverter that gives the TDO register its falling edge is
 # taken off the tck tree and fed from the tck pad, beside the register. The
 # pad, clock to output and pad delay leave no room for the tree's latency.
@@ -292,6 +380,13 @@ global_connect
 detailed_placement
 flow_edit_end
 puts "gate outputs buffered: $gate_outputs"
+
+# Ungated buffers sized to their load on the global route's wires
+flow_edit_begin
+puts "ungated clock buffers made smaller: [flow_size_ungated_clock_buffers [sta::cmd_scene] 0.030 0.080]"
+global_connect
+detailed_placement
+flow_edit_end
 
 # Ingress clock. In scan mode the ingress registers take clk_core through the
 # test-mode mux, from a leaf of the core's tree, and in the functional mode
@@ -394,7 +489,31 @@ set lift_step 0.55
 lassign [clock_arrivals] means leaves
 flow_edit_begin
 set lifted_nets {}
+
+# The ingress port leaves are lifted together, by their common median, so
+# that they keep one structure
+set port_entries {}
 dict for {name entries} $leaves {
+  if {[dict exists $port_leaf_nets $name]} {
+    lappend port_entries {*}$entries
+  }
+}
+if {[llength $port_entries]} {
+  set clock [lindex $port_entries 0 0]
+  set values [lsort -real [lmap entry $port_entries {lindex $entry 1}]]
+  set median [lindex $values [expr {[llength $values] / 2}]]
+  set short [expr {[dict get $means $clock] - 0.5 - $median}]
+  if {$short >= 0.3} {
+    set count [expr {max(1, int($short / $lift_step))}]
+    foreach name [dict keys $port_leaf_nets] {
+      delay_leaf [$block findNet $name] $count
+    }
+    puts [format "clock lift: ingress port leaves %.2f ns short, %d delay cells each" $short $count]
+  }
+}
+
+dict for {name entries} $leaves {
+  if {[dict exists $port_leaf_nets $name]} continue
   set clock [lindex $entries 0 0]
   set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
   set median [lindex $values [expr {[llength $values] / 2}]]
@@ -437,6 +556,7 @@ puts "clock lift: $lifted leaves, $lift_cells delay cells, $topped topped up"
 flow_edit_begin
 lassign [flow_strengthen_clock_drivers clock_strong 0.15] upsized beside
 puts "clock drivers: $upsized upsized, $beside buffered"
+puts "clock leaves twinned for far sinks: [flow_twin_far_sinks clock_far 0.13 150]"
 global_connect
 detailed_placement
 flow_edit_end

@@ -10,70 +10,6 @@ proc flow_fresh {path} {
   file mtime $path [clock seconds]
 }
 
-# A clock pin's slew on a leaf whose driver is already the strongest buffer
-# comes from the wire. On full-4 a sg13g2_buf_16 drove five registers over
-# 666 um, across a channel of the macro column, and its two farthest clock
-# pins saw 209 ps at the typical corner against 150 ps. Each buffer-driven
-# clock net with a register clock pin over the given slew at the slow corner
-# and a sink farther than the given distance (um) from its driver gets a twin
-# on the same input, placed among the far sinks, which takes the sinks
-# farther than half the net's reach. Returns the number of twins.
-proc eco_twin_far_sinks {prefix limit reach} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]]} continue
-    set slew [get_property [sta::find_pin "[$inst getName]/CLK"] slew_max]
-    if {![string is double -strict $slew] || $slew <= $limit} continue
-    dict set nets [[[$inst findITerm CLK] getNet] getName] 1
-  }
-  set twins 0
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x0 y0
-    set ranked {}
-    set longest 0
-    foreach load [net_sinks $net] {
-      lassign [[$load getInst] getLocation] x y
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      lappend ranked [list $distance $load]
-      set longest [expr {max($longest, $distance)}]
-    }
-    if {$longest < $reach * 1000 || [llength $ranked] < 2} continue
-    set far {}
-    foreach item $ranked {
-      if {[lindex $item 0] > $longest / 2} {
-        lappend far [lindex $item 1]
-      }
-    }
-    set twin [odb::dbInst_create $block [$inst getMaster] "${prefix}_$twins"]
-    set xs {}
-    set ys {}
-    foreach load $far {
-      lassign [[$load getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    $twin setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
-      [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-    $twin setPlacementStatus PLACED
-    set driven [odb::dbNet_create $block "${prefix}_${twins}_net"]
-    $driven setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $driven
-    foreach load $far {
-      $load disconnect
-      $load connect $driven
-    }
-    incr twins
-  }
-  return $twins
-}
-
 # SRAM pins on long wires. The SRAMs' outputs may drive 64 fF and their
 # inputs take 0.595 ns of slew (1 ns on the BIST enables) at the slow corner.
 # Their pins sit on the macro column's edges, and a repair buffer ends up
@@ -163,66 +99,6 @@ proc eco_buffer_sram_pins {prefix cap_limit slew_limit} {
   return [list $outputs $inputs]
 }
 
-# Ungated clock buffers. Idle power is mostly the clock tree above the clock
-# gates, which runs whatever the traffic: on full-4 it was 2.01 of the
-# 2.227 mW at idle, and the idle ratio missed its 15% by 0.05%. The tree
-# builder makes every buffer a sg13g2_buf_16, some of them driving a few
-# tens of fF, where most of their power is their own internal power. A
-# buffer on a clock net that no clock gate lies above is made a sg13g2_buf_4
-# if its extracted load is under the first limit (pF), or a sg13g2_buf_8
-# under the second; buffers below a gate are left alone, since smaller
-# gated buffers lower full-load power more than idle power (run sizes-1).
-# Returns the number of buffers made smaller.
-proc eco_clock_gated {inst} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp* $master]} {
-      return 1
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A0]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
-    }
-    set driver [net_driver [$input getNet]]
-    if {$driver eq ""} {
-      return 0
-    }
-    set inst [$driver getInst]
-  }
-  return 0
-}
-
-proc eco_size_ungated_clock_buffers {small_limit medium_limit} {
-  set block [ord::get_db_block]
-  set scene [sta::find_scene slow]
-  set small [[ord::get_db] findMaster sg13g2_buf_4]
-  set medium [[ord::get_db] findMaster sg13g2_buf_8]
-  set resized {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_buf_16" || [eco_clock_gated $inst]} continue
-    set pin [sta::find_pin "[$inst getName]/X"]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set load [[$pin net] capacitance $scene max]
-    if {$load < $small_limit * 1e-12} {
-      lappend resized [list $inst $small]
-    } elseif {$load < $medium_limit * 1e-12} {
-      lappend resized [list $inst $medium]
-    }
-  }
-  foreach item $resized {
-    lassign $item inst master
-    $inst swapMaster $master
-  }
-  return [llength $resized]
-}
-
 # Sign-off holds the registers on a clock's port paths to within 0.5 ns of
 # their mean clock arrival. The clock tree stage lifts early leaves on the
 # global route's arrivals, which misorder leaves by a few tenths of a
@@ -235,47 +111,11 @@ proc eco_size_ungated_clock_buffers {small_limit medium_limit} {
 # (each counted at the given step, ns, at the slow corner) and a sg13g2_buf_4
 # ahead of their clock pins, so that the last stage drives the pin with a
 # sharp edge. Returns the number of registers lifted.
-proc eco_port_registers_from {net depth} {
-  if {$depth > 24 || [dict exists $::eco_seen [$net getName]]} {
-    return {}
-  }
-  dict set ::eco_seen [$net getName] 1
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad]} continue
-    if {[regexp {^sg13g2_(sdf|dfr)} [$master getName]]} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
-        lappend found $inst
-      }
-      continue
-    }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend found {*}[eco_port_registers_from [$out getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $found
-}
-
 proc eco_lift_port_registers {patterns margin step} {
   set block [ord::get_db_block]
   set registers {}
-  foreach port [get_ports $patterns] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set ::eco_seen {}
-    foreach pad_iterm [[$bterm getNet] getITerms] {
-      foreach out [[$pad_iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          foreach inst [eco_port_registers_from [$out getNet] 0] {
-            dict set registers [$inst getName] $inst
-          }
-        }
-      }
-    }
+  foreach inst [flow_port_registers $patterns] {
+    dict set registers [$inst getName] $inst
   }
   if {![dict size $registers]} {
     flow_fail "port lift: no registers behind $patterns"
@@ -447,10 +287,10 @@ lassign [eco_buffer_sram_pins sram_pin 0.040 0.4] sram_outputs sram_inputs
 puts "SRAM pins: $sram_outputs outputs and $sram_inputs inputs buffered"
 puts $stream "sram_outputs_buffered $sram_outputs"
 puts $stream "sram_inputs_buffered $sram_inputs"
-set smaller [eco_size_ungated_clock_buffers 0.030 0.080]
+set smaller [flow_size_ungated_clock_buffers [sta::find_scene slow] 0.030 0.080]
 puts "ungated clock buffers: $smaller made smaller"
 puts $stream "ungated_clock_buffers_smaller $smaller"
-set far [eco_twin_far_sinks clock_eco_far 0.13 150]
+set far [flow_twin_far_sinks clock_eco_far 0.13 150]
 set lifted [eco_lift_port_registers {ing_valid ing_sof ing_data[*]} 0.3 0.55]
 lassign [flow_strengthen_clock_drivers clock_eco_buffer 0.2] upsized beside
 set twins [flow_twin_clock_drivers clock_eco_twin]
@@ -470,14 +310,12 @@ global_connect
 # stage's repairs at global route (0.3 pF, 1 ns slew) leave repair_design
 # little to buffer.
 #
-# The repairs keep margins of 20% on capacitance and slew: the reroute that
-# follows changes the wires, and sign-off's slow corner reads maximum RC. On
-# full-4's ECO, repaired without margins, the rerouted design still had 18
-# pins over their capacitance limit at sign-off, among them repair buffers
-# at up to 351 fF against 300 fF (run t1 in the seventh-pass record).
+# The electrical repair keeps no margin. With margins of 20% (run eco-1)
+# it buffered nets whose new wires the timer did not know, and one of its
+# sg13g2_buf_1 came to drive 0.26 pF with 1.35 ns of slew once routed.
 set_max_transition 1.0 [current_design]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning

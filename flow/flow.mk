@@ -48,7 +48,7 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/pdn.odb FORCE
 	$(call flow_stamp,$@,$< flow/place.tcl flow/common.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/spread.stamp: $(FLOW_BUILD)/place.odb FORCE
-	$(call flow_stamp,$@,$< flow/spread.tcl flow/common.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/spread.tcl flow/clock_fix.tcl flow/common.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/dft.stamp: $(FLOW_BUILD)/spread.odb FORCE
 	$(call flow_stamp,$@,$< flow/dft.tcl flow/common.tcl $(FLOW_SDC))

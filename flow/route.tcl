@@ -112,6 +112,13 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 # margin, and setup is repaired again after them: without both, hold repair
 # here took setup from -0.20 to -0.94 ns.
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin -max_buffer_percent 5
+# Hold cells are weak drivers, and one that lands ahead of a long wire
+# drives it unsized: on the trial pins-1 a hold cell drove 586 fF, and on
+# full-4 the BIST enables of u_free and u_link, behind hold cells, slewed
+# 1.73 ns. The electrical repair therefore runs again after the hold repair.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 40
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 global_connect
 detailed_placement
