@@ -1,4 +1,4 @@
-"""Skagit-QM Activ and GatPoly fill: squares outside every placed cell, inside the seal ring."""
+"""Skagit-QM Activ and GatPoly fill: squares inside the seal ring, outside every placed cell and the keep-out."""
 import argparse
 import sys
 
@@ -6,6 +6,8 @@ import klayout.db as db
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
+parser.add_argument("--keepout", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="keep-out in um, left without fill")
 parser.add_argument("--in", dest="source", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -41,6 +43,7 @@ cells.merge()
 # ring's own Activ and implant layers reach inside it, and the first full DRC
 # run found GatPoly fill within 1.1 um of them there (GFil.d, 4 markers).
 free = inside.sized(-um(5.0)) - cells.sized(um(2.0))
+free -= db.Region(db.DBox(*args.keepout).to_itype(layout.dbu))
 
 # Tiles of 5.8 um: a 5 um GatPoly square (the widest allowed, 0.8 um apart)
 # over a 4.6 um Activ square, which it overlaps by 0.2 um on every side.

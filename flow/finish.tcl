@@ -72,11 +72,16 @@ exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/sealring.py \
 set metal_filled $flow_build/finish_metal_fill.gds
 exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/filler.py -rd no_activ \
   -rd output_file=$metal_filled $sealed >@ stdout 2>@ stderr
+
+# No fill below TopMetal1 in the keep-out. The kit's script keeps out only of
+# nofill markers, which would then stay in the GDS, so the top-up removes its
+# Metal1 to Metal5 squares there instead. TopMetal1 and TopMetal2 fill stays.
+set keepout [lmap value [flow_keepout] {expr {$value / double($dbu)}}]
 set topped_up $flow_build/finish_metal_topup.gds
 exec klayout -b -r flow/fill_topup.drc -rd input=$metal_filled -rd topcell=[$block getName] \
-  -rd output=$topped_up >@ stdout 2>@ stderr
-exec $::env(PYTHON_EXE) flow/fill_activ.py --top [$block getName] --in $topped_up \
-  --out $flow_build/final.gds >@ stdout 2>@ stderr
+  -rd keepout=[join $keepout ,] -rd output=$topped_up >@ stdout 2>@ stderr
+exec $::env(PYTHON_EXE) flow/fill_activ.py --top [$block getName] --keepout {*}$keepout \
+  --in $topped_up --out $flow_build/final.gds >@ stdout 2>@ stderr
 
 if {![file exists $flow_build/final.gds]} {
   flow_fail "no $flow_build/final.gds"
