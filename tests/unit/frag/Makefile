@@ -4,6 +4,7 @@ OUT := $(REPO)/build/frag
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TEST ?= all
 SEED ?= 1
+THREADS ?= 8
 
 RTL := $(addprefix $(REPO)/rtl/,skagit_pkg.sv skagit_cg.sv skagit_sram_1p.sv skagit_sram_2p.sv \
   skagit_frag_reader.sv skagit_frag.sv skagit_aligner.sv)
@@ -15,7 +16,7 @@ LIBS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: run build parse
+.PHONY: run build parse bad
 
 run: build
 	cd $(OUT) && ./obj_dir/Vfrag_tb +test=$(TEST) +verilator+seed+$(SEED)
@@ -24,9 +25,15 @@ build: $(OUT)/obj_dir/Vfrag_tb
 
 $(OUT)/obj_dir/Vfrag_tb: frag_tb.sv $(RTL)
 	mkdir -p $(OUT)
-	cd $(OUT) && verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	cd $(OUT) && verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -Wno-TIMESCALEMOD -Wno-INITIALDLY +define+FUNCTIONAL --top-module frag_tb \
 	  $(RTL) $(CURDIR)/frag_tb.sv $(addprefix -v ,$(LIBS))
+
+# The release check must fail on a bad input: no free list push held back
+bad: build
+	cd $(OUT) && ./obj_dir/Vfrag_tb +test=release_full +release_stall=0 +verilator+seed+$(SEED) > release_bad.log || true
+	grep -q "^FAIL frag_tb release_full" $(OUT)/release_bad.log
+	@echo "release check fails as expected with no push held back"
 
 # Parse check in Yosys with the kit cells and macros as blackboxes
 parse:

@@ -215,6 +215,24 @@ module frag_tb;
     end
   end
 
+  // Release FIFO use: its deepest fill, cycles full, and reads that it held back
+  int release_most = 0;
+  int release_full_cycles = 0;
+  int release_held_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && 3'(u_frag.u_reader.release_wptr - u_frag.u_reader.release_rptr) > release_most) begin
+      release_most = 3'(u_frag.u_reader.release_wptr - u_frag.u_reader.release_rptr);
+    end
+    if (rst_n && !u_frag.u_reader.release_room) begin
+      release_full_cycles++;
+      if (!u_frag.u_reader.span_empty && u_frag.u_reader.credits != 3'd0 && !u_frag.u_reader.port_busy
+          && u_frag.u_reader.release_now) begin
+        release_held_reads++;
+      end
+    end
+  end
+
   // Flow model: byte stream, frame starts, cells and their last stream byte
   typedef struct {
     int cell_id;
@@ -741,6 +759,17 @@ module frag_tb;
       allow_gaps = 1'b0;
       link_stall_percent = 0;
     end
+    // Free list pushes held back most of the time, so that the release FIFO
+    // fills and holds reads back (+release_stall=0 is the bad case). Held
+    // reads leave gaps in segments, which are only counted.
+    if (test_name == "all" || test_name == "release_full") begin
+      if (!$value$plusargs("release_stall=%d", push_stall_percent)) push_stall_percent = 95;
+      allow_gaps = 1'b1;
+      test_random(100);
+      if (release_held_reads == 0) fail("the release FIFO never held a read back");
+      allow_gaps = 1'b0;
+      push_stall_percent = 30;
+    end
     // The gap check itself must see the gaps that slow link hops cause
     if (test_name == "gap_detect") begin
       link_stall_percent = 90;
@@ -752,6 +781,8 @@ module frag_tb;
     end
     if (grants_in_events != grants_pushed - grants_dropped) fail($sformatf("GRANTS_IN events %0d expected %0d", grants_in_events, grants_pushed - grants_dropped));
     $display("%0d segments checked, %0d cells freed, %0d grants dropped", segments_checked, freed_count, grants_dropped);
+    $display("release FIFO: at most %0d of 4 entries, full in %0d cycles, %0d reads held back by it",
+             release_most, release_full_cycles, release_held_reads);
     if (errors == 0) begin
       $display("PASS frag_tb %s", test_name);
     end else begin
