@@ -14,8 +14,9 @@ spef=${POWER_SPEF:-}
 if [ -z "$spef" ] && [ "$netlist" = "$final" ] && [ -f build/flow/final.spef ]; then
   spef=build/flow/final.spef
 fi
-# POWER_NAME keeps a second run apart from the first
-work=build/checks/${POWER_NAME:-power}
+# POWER_NAME keeps a second run apart from the first, and POWER_WORK puts
+# the run in a folder of its own
+work=${POWER_WORK:-build/checks/${POWER_NAME:-power}}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 threads=${THREADS:-4}
 threads=$(( threads > 4 ? 4 : threads ))
@@ -99,10 +100,15 @@ verilator --binary --timing --trace --trace-underscore -j "$threads" -O1 -Wno-fa
 # inside the idle run's quiet period after its register writes
 declare -A window=([idle]="12000 32000" [load25]="12000 32000" [full_load]="12000 32000")
 runs=(full_load load25 idle)
+# POWER_SIM_JOBS runs fewer simulations at once than all three
+sim_jobs=${POWER_SIM_JOBS:-${#runs[@]}}
 for run in "${runs[@]}"; do
   read -r from to <<< "${window[$run]}"
   timeout 1200 "$binary" +test=$run +period_ns=9.765625 +vcd="$work/$run.vcd" +from_ns=$from +to_ns=$to \
     > "$work/$run.sim.log" 2>&1 &
+  if [ "$(jobs -rp | wc -l)" -ge "$sim_jobs" ]; then
+    wait -n || true
+  fi
 done
 wait
 for run in "${runs[@]}"; do
@@ -167,13 +173,23 @@ if len(codes) != len(ports):
 print(" ".join(port for port in ports if toggles.get(port, 0) <= 2))
 CLOCKS
 }
+# POWER_SIM_ONLY=1 ends here, with each run's stopped clocks in
+# $work/RUN.stopped beside its VCD, for other power reports
 for run in "${runs[@]}"; do
   stopped=$(stopped_clocks "$(vcd_of $run)") || fail "no clock ports in the VCD of $run"
   echo "$run: clocks stopped in the window: ${stopped:-none}"
+  if [ -n "${POWER_SIM_ONLY:-}" ]; then
+    echo "$stopped" > "$work/$run.stopped"
+    continue
+  fi
   POWER_NETLIST_FILE=$netlist POWER_SPEF_FILE=$spef POWER_VCD=$(vcd_of $run) POWER_STOPPED_CLOCKS="$stopped" \
     timeout 900 sta -no_init -exit -threads 1 scripts/power/power.tcl > "$work/$run.sta.log" 2>&1 &
 done
 wait
+if [ -n "${POWER_SIM_ONLY:-}" ]; then
+  echo "power: activities of ${runs[*]} in $work"
+  exit 0
+fi
 
 estimate=""
 [ "$netlist" = "$final" ] || estimate="estimate: $netlist is not the final netlist"
