@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 THREADS ?= 8
 CONFIG := signoff/skagit_chip.toml
 
-.PHONY: all ci ci-function ci-flow signoff lock latency clean
+.PHONY: all ci ci-function ci-flow signoff lock latency clean unit-frag unit-frag-bad
 
 all: place
 
@@ -12,6 +12,8 @@ include tb/bench.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/handoff.mk
+include scripts/handoff_reports.mk
 
 lock:
 	signoff lock
@@ -33,11 +35,25 @@ ci-flow:
 	signoff run $(CONFIG) --early build/flow/place.odb -j $(THREADS) --out build/signoff/ci-early
 	$(MAKE) check-floorplan check-floorplan-bad THREADS=$(THREADS)
 
+# The fragmenter's unit bench, whose release_full run fills the release FIFO,
+# and its seen failure with no free-list push held back
+UNIT_FRAG := $(CURDIR)/build/unit/frag
+
+unit-frag:
+	@mkdir -p $(UNIT_FRAG)
+	$(MAKE) -C tests/unit/frag run OUT=$(UNIT_FRAG) THREADS=$(THREADS) > $(UNIT_FRAG)/all.log 2>&1 || true
+	@grep -E "^(PASS|FAIL) frag_tb|release FIFO" $(UNIT_FRAG)/all.log
+	@grep -q "^PASS frag_tb all" $(UNIT_FRAG)/all.log
+
+unit-frag-bad:
+	$(MAKE) -C tests/unit/frag bad OUT=$(UNIT_FRAG) THREADS=$(THREADS)
+
 # The whole chip from the checkout: every flow stage to the GDS, the full
 # sign-off, and the project's own checks with their bad inputs. Every step
 # runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad check-scan-chains-bad check-scan-enable-bad check-final check-floorplan-bad \
-  xcheck xcheck-bad power-ratio power-ratio-bad gate-coverage gate-coverage-bad
+  xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad power-ratio power-ratio-bad gate-coverage gate-coverage-bad check-keepout check-keepout-bad \
+  bist-log bist-log-bad bench-bad unit-frag unit-frag-bad
 
 signoff:
 	$(MAKE) finish THREADS=$(THREADS)
