@@ -93,6 +93,109 @@ The PHY's hold requirement must be met within the 0 ns guaranteed at the pins
 plus the board skew. ing_xoff, spi_miso and irq_n are asynchronous to their
 receivers and must be synchronised there.
 
+Clocks
+------
+
+The chip has three clock inputs and forwards one clock. Insertion delays
+count from the clock's edge at its input pin, and those of eg_clk_div from
+the edge of clk_core at the clk_core pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - clock
+     - frequency
+     - modes
+     - source
+   * - clk_core
+     - 102.4 MHz, 25 MHz in scan
+     - func, bist, scan
+     - clk_core pin, and in scan the clock of every scanned register
+   * - ing_clk
+     - 100 MHz
+     - func, bist
+     - ing_clk pin, forwarded by the host with the ingress bus
+   * - tck
+     - 20 MHz
+     - func, bist, scan
+     - tck pin
+   * - eg_clk_div
+     - 51.2 MHz
+     - func, bist
+     - clk_core divided by two in u_clkrst, clocks the egress registers
+   * - eg_clk
+     - 51.2 MHz, 25 MHz in scan
+     - func, bist, scan
+     - eg_clk pin, a copy of eg_clk_div (of clk_core in scan) through its
+       output pad
+
+``make clock-report`` times the final database in each mode at the slow and
+the fast corner, one corner at a time, with propagated clocks and the SDC's
+derates. For every clock it gives the insertion delay at the register clock
+pins (minimum, maximum and mean, with the SRAM clock pins apart) and the
+skew, which is the latest less the earliest insertion delay. For the egress
+it gives the rise of eg_clk at its pin against the change of every eg_data
+bit at its pin, both from the same edge of eg_clk_div. The table below is
+filled from that report on the release run, and has no figures until then.
+
+.. list-table:: Insertion delay at the registers (release run)
+   :header-rows: 1
+   :widths: 12 12 16 12 12 12 12 12
+
+   * - mode
+     - corner
+     - clock
+     - pins
+     - min (ns)
+     - max (ns)
+     - mean (ns)
+     - skew (ns)
+   * - func, scan, bist
+     - slow, fast
+     - each clock
+     - to be filled
+     -
+     -
+     -
+     -
+
+The rows run over func, scan and bist, the slow and fast corners and the five
+clocks. scan has no ing_clk and no eg_clk_div, and eg_clk has no register of
+its own. The TDO register has its own branch from the tck pad (see "TDO
+timing" below), and its insertion delay counts from the falling edge of TCK.
+
+TDO timing
+----------
+
+TDO changes on the falling edge of TCK and the next device of the chain
+samples it on the rising edge, so the path has half a TCK period. The next
+device takes 40% of the period T and the SDC's setup uncertainty 0.3 ns,
+which leaves the chip 0.1 T - 0.3 ns for the falling edge through the tck
+pad, the TDO register's clock to output and the tdo pad into 3 pF (4.70 ns
+at 20 MHz).
+
+On run full-4 that path takes 4.83 ns at the slow corner with the SDC's
+derates. It meets the 40% budget when 0.1 T - 0.3 ns is at least 4.83 ns,
+that is for a period of at least 51.3 ns, so the highest TCK at which TDO
+meets its budget at the slow corner is 19.4 MHz (rounded down). At 20 MHz
+TDO is 0.13 ns late at the slow corner. The slack at the typical corner is
+filled in from the release run.
+
+.. list-table:: TDO at 20 MHz
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - corner
+     - slack (ns)
+     - run
+   * - slow
+     - -0.126
+     - full-4
+   * - typical
+     - to be filled
+     - release run
+
 Reset and bring-up
 ------------------
 
@@ -153,8 +256,10 @@ empty flow. Segments may follow each other without an idle beat.
 Memory BIST through the TAP
 ---------------------------
 
-The four March controllers are reached through the TAP (TCK up to 20 MHz) and
-the IJTAG network. The IJTAG instruction is 0b0100. Its register is a chain of
+The four March controllers are reached through the TAP and the IJTAG network,
+with TCK at up to 19.4 MHz where TDO must meet its 40% budget at the slow
+corner (see "TDO timing").
+The IJTAG instruction is 0b0100. Its register is a chain of
 four SIBs, and opening SIB n inserts the group n TDR right after it. With every
 SIB open the chain is 21 bits long. The table lists the bits in order from TDI
 to TDO, so the last bit shifted in lands in position 1 and the first bit
@@ -331,6 +436,135 @@ domain on them.
 The chain order is set by placement, so the chain contents and lengths are
 taken from the final netlist.
 
+Power by workload
+-----------------
+
+The power figures come from ``make power-report`` on the final netlist with
+its extracted parasitics. Three bench runs on that netlist give the switching
+activity: ``test=full_load`` (line-rate ingress and 16-byte grants on every
+flow), ``test=load25`` (a quarter of both) and ``test=idle`` (clocks running,
+no traffic). TCK is stopped in all three, as it is with no tester attached,
+and its clock is left out. Each figure is the mean over a window of 20 us of
+simulated time, from 12 to 32 us after the start of the run, which lies in
+the traffic of the two loads before the buffer fills and in the idle run's
+quiet period.
+
+Standard cells and SRAMs are on VDD, because the SRAMs' VDD! and VDDARRAY!
+are joined to VDD. The pad Liberty gives each power table its supply, so pad
+power is split into its VDD and IOVDD shares, and the IOVDD share includes
+the board loads of "Board loads" above. The figures are estimates, because
+the activity comes from a simulation without timing, which counts no
+glitches. The kit has slow views of all four SRAMs, so no figure rests on a
+typical-only SRAM model. The table is filled from the release run.
+
+.. list-table:: Power by workload (release run, estimates)
+   :header-rows: 1
+   :widths: 14 10 12 12 12 12 14 14
+
+   * - run
+     - corner
+     - standard cells, VDD (mW)
+     - SRAMs, VDD (mW)
+     - pads, VDD (mW)
+     - pads, IOVDD (mW)
+     - VDD total (mW)
+     - IOVDD total (mW)
+   * - full_load
+     - typical
+     - to be filled
+     -
+     -
+     -
+     -
+     -
+   * - full_load
+     - slow
+     -
+     -
+     -
+     -
+     -
+     -
+   * - load25
+     - typical
+     -
+     -
+     -
+     -
+     -
+     -
+   * - load25
+     - slow
+     -
+     -
+     -
+     -
+     -
+     -
+   * - idle
+     - typical
+     -
+     -
+     -
+     -
+     -
+     -
+   * - idle
+     - slow
+     -
+     -
+     -
+     -
+     -
+     -
+
+Idle power is split further into groups of cells, at both corners. The clock
+tree's cells are classed by a walk from each clock's source. The ungated
+trunk is every tree cell with no clock gate between it and the clock's
+source, the gated branches are the tree cells below a gate, and the SRAM
+clock buffers are the tree buffers that drive an SRAM clock pin, whether
+gated or not.
+
+.. list-table:: Idle power by group (release run, estimates)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - group
+     - cells
+     - typical (mW)
+     - slow (mW)
+   * - ungated clock trunk
+     - to be filled
+     -
+     -
+   * - clock gates
+     -
+     -
+     -
+   * - gated clock branches
+     -
+     -
+     -
+   * - SRAM clock buffers
+     -
+     -
+     -
+   * - ungated registers
+     -
+     -
+     -
+   * - leakage, every cell
+     -
+     -
+     -
+   * - the rest (other standard cells, SRAMs and pads)
+     -
+     -
+     -
+
+Every group but leakage is dynamic power (internal and switching), and the
+groups add up to the idle total.
+
 Hand-off views
 --------------
 
@@ -368,6 +602,38 @@ standard cells, and it has routing blockages on Metal1 to Metal5, standard-cell
 rails included. Only the TopMetal1 and TopMetal2 power stripes cross it, so VDD
 and VSS are available there on the top metals. No signal of the chip enters the
 area, and the east and north pads all stay clear of it.
+
+.. list-table:: Keep-out contents in the final GDS
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layers
+     - content
+   * - Activ, GatPoly, wells and implants
+     - none, as there are no cells and the Activ and GatPoly fill leaves the
+       area out
+   * - Metal1 to Metal5, Cont, Via1 to Via4
+     - none, as there are no rails and no routing and the kit's metal fill
+       squares that overlap the area are removed
+   * - TopVia1
+     - none, because the grid's via stacks end on the rails outside
+   * - TopMetal1
+     - VDD and VSS stripes, vertical, 4 um wide on a 60 um pitch, and fill
+   * - TopVia2
+     - vias where stripes of the same net cross
+   * - TopMetal2
+     - VDD and VSS stripes, horizontal, 4 um wide on a 60 um pitch, and fill
+
+At tapeout the layouts of the monitor and the sensor are merged into the top
+cell of the final GDS, inside the area. They take VDD and VSS from the
+TopMetal1 stripes through their own TopVia1 and via stacks, and on TopMetal1
+and TopMetal2 they must stay clear of the stripes. The top-metal fill is
+removed where their shapes go. Because the finished GDS has no Activ,
+GatPoly or Metal1 to Metal5 shapes in the area, their layouts must bring
+their own fill there, so that every window that covers the area still meets
+the kit's density rules (for example at least 25% of Activ and of Metal1 in
+any 800 by 800 um window, AFil.g2 and M1Fil.h). The empty area alone is 14%
+of such a window. DRC and LVS are then run again on the merged GDS.
 
 With the estimated outline (core 1.55 by 2.45 mm inside a 2.27 by 3.17 mm die)
 the area spans 1,610 to 1,910 um in x and 2,510 to 2,810 um in y from the die's
