@@ -248,3 +248,49 @@ on every cycle. No register differed after reset.
        enable terms.
      - The table lists them.
      - n/a
+
+Closure
+-------
+
+The first full sign-off (run full-4) left sign-off classes open that the
+flow, not the plan, had caused. Each was taken to where it arose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 42 27 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The plan registers every SRAM output at its pin, but the placer drew
+       capture registers hundreds of microns towards their loads. On full-4
+       18 outputs drove up to 101.9 fF against 64 fF.
+     - The channel relief stage packs each capture register into the band
+       at its pin and holds it while the rest is placed (commit 65c38fe).
+     - run v1: no SRAM output over its limit
+   * - C2
+     - medium
+     - beat_sof and beat_valid had two clock stages fewer than beat_data,
+       0.594 ns of ingress port skew against 0.5 ns on full-4.
+     - The port registers form one group at the west edge and get one
+       hand-built clock structure (commit 65c38fe).
+     - run v1: the clocks check passes every item
+   * - C3
+     - medium
+     - Idle power was 15.05% of full load on full-4, most of it the ungated
+       clock trunk of sg13g2_buf_16 buffers.
+     - Ungated tree buffers are sized to their load in the clock tree stage
+       (commit 65c38fe). The trunk still takes 1.76 of 2.07 mW at idle.
+     - run v1: idle 14.2%, quarter load 39.1% (estimates)
+   * - C4
+     - low
+     - The kit's fill and the flow's own fill went into the keep-out on
+       seven layers below TopMetal1.
+     - The finishing stage removes and keeps fill out of it (commit
+       880b721). The well and implant overhang of fill cells at its edge is
+       still open.
+     - run v1: ``make check-keepout`` fails on 2 layers, 0.55 um deep

@@ -9,7 +9,7 @@ and extraction. A record of each deciding run is in this folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 9 9 8 8 9 8 11 14
+   :widths: 10 14 9 9 8 8 9 8 11 8 14
 
    * - run
      - RTL
@@ -20,10 +20,12 @@ and extraction. A record of each deciding run is in this folder.
      - overflow
      - DRC
      - area (um2)
+     - hold cells
      - record
    * - place-1
      - top, wrappers and empty units
      - place
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -40,6 +42,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 35,078 cells
+     - n/a
      - Trial synthesis and placement
    * - place-3
      - 28,142 cells
@@ -50,6 +53,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 34,770 cells
+     - n/a
      - Trial synthesis and placement
    * - place-4
      - 28,269 cells, ABC without the period
@@ -60,6 +64,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 34,839 cells
+     - n/a
      - Trial synthesis and placement
    * - place-5
      - 27,781 cells, ABC with the period
@@ -70,6 +75,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 549,299
+     - n/a
      - Trial synthesis and placement
    * - spread
      - 4e9e32c
@@ -78,6 +84,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 2,088 before, 0 after
+     - n/a
      - n/a
      - n/a
      - First back-end pass
@@ -90,6 +97,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 731,737
+     - n/a
      - First back-end pass
    * - hold
      - 4e9e32c
@@ -100,6 +108,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 765,555
+     - n/a
      - First back-end pass
    * - route-1
      - 4e9e32c
@@ -110,6 +119,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 25,240
      - 810,714
+     - n/a
      - First back-end pass
    * - ci-2846cde
      - 2846cde
@@ -120,6 +130,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 35,031 cells
+     - n/a
      - the power-gating RTL, from make ci on a clean checkout
    * - place-6
      - 9ddfa7a, flow of 2a74d11 (density 0.45)
@@ -130,6 +141,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - 562,105
+     - n/a
      - Second back-end pass
    * - route-probe
      - 9ddfa7a, flow of 2a74d11 with an earlier clock stage and hold at the fast corner alone
@@ -140,6 +152,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 800,742
+     - n/a
      - Second back-end pass; full sign-off run on it
    * - route-2
      - 9ddfa7a, clean checkout of a5f08c6
@@ -150,6 +163,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 808,996
+     - n/a
      - Second back-end pass
    * - eco-2
      - 9ddfa7a, flow of 10481e3 on route-2
@@ -159,6 +173,7 @@ and extraction. A record of each deciding run is in this folder.
      - -0.896 before
      - n/a
      - 602,981, then 594,292
+     - n/a
      - n/a
      - Second back-end pass
    * - eco-3
@@ -170,6 +185,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - n/a
+     - n/a
      - Second back-end pass
    * - full-1
      - 9ddfa7a, clean checkout of e41870a, ``make signoff``
@@ -179,6 +195,7 @@ and extraction. A record of each deciding run is in this folder.
      - -0.688 (sign-off; scan -1.216)
      - 0
      - 0, no antenna violation; decks: see record
+     - n/a
      - n/a
      - Third back-end pass
    * - route-a
@@ -190,6 +207,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, 1 antenna violation
      - 875,769
+     - n/a
      - Third back-end pass
    * - route-b
      - 9ddfa7a, flow of 4288363 without the tree's twins and leaf drivers
@@ -200,6 +218,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 832,830
+     - n/a
      - Third back-end pass
    * - eco-4
      - 9ddfa7a, ECO of 4288363 on route-b
@@ -210,6 +229,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - n/a
+     - n/a
      - Third back-end pass
    * - full-2
      - 2ef5dd0, ``make signoff`` from a clean checkout
@@ -218,6 +238,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - -0.505 (global route; -2.391 before)
      - 0
+     - n/a
      - n/a
      - n/a
      - Fourth back-end pass
@@ -230,6 +251,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - n/a
      - n/a
+     - n/a
      - Fourth back-end pass
    * - route-x
      - 2ef5dd0, full-2's route stage continued past the gate
@@ -239,6 +261,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - 0
      - 0 router violations; antenna not reached
+     - n/a
      - n/a
      - Fourth back-end pass
    * - eco-5
@@ -250,6 +273,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0 after the whole-design reroute; incremental: 597,695
      - n/a
+     - n/a
      - Fourth back-end pass
    * - grt-1
      - 2ef5dd0, clock tree timed on a global route, no split by side
@@ -258,6 +282,7 @@ and extraction. A record of each deciding run is in this folder.
      - -0.205
      - -4.298; 2,565 hold endpoints at the hold stage
      - 0
+     - n/a
      - n/a
      - n/a
      - Fifth back-end pass
@@ -270,6 +295,7 @@ and extraction. A record of each deciding run is in this folder.
      - congestion at the incremental route
      - n/a
      - n/a
+     - n/a
      - Fifth back-end pass
    * - route-s
      - 2ef5dd0, flow of fba99fc, 8 threads, from an empty build
@@ -280,6 +306,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 806,978
+     - n/a
      - Fifth back-end pass
    * - route-s sign-off
      - 2ef5dd0, flow of fba99fc, final database of route-s
@@ -290,6 +317,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - every rule passes
      - 806,978
+     - n/a
      - Fifth back-end pass
    * - sdc-1
      - route-s's database, false path from the scan inputs to SCD
@@ -299,6 +327,7 @@ and extraction. A record of each deciding run is in this folder.
      - -0.151
      - n/a
      - n/a; crossings fail (4 unlisted)
+     - n/a
      - n/a
      - Fifth back-end pass
    * - sdc-2
@@ -310,6 +339,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a; constrained fails (unbounded chain crossings)
      - n/a
+     - n/a
      - Fifth back-end pass
    * - full-3
      - 2ef5dd0, ``make signoff`` on a clean checkout of 00625dc, 8 threads
@@ -320,6 +350,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - every rule passes; LVS passes
      - 806,978
+     - n/a
      - Sixth back-end pass
    * - heads-1
      - 2ef5dd0, chains from ingress registers, route-stage margins, 4 threads
@@ -330,6 +361,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 899,146
+     - n/a
      - Sixth back-end pass
    * - sizes-1
      - as heads-1, clock-tree buffers sized by slew, 4 threads
@@ -340,6 +372,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 840,967
+     - n/a
      - Sixth back-end pass
    * - heads-8
      - as heads-1 on 8 threads, from full-3's placed database
@@ -350,10 +383,12 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0 after the first detailed route; 43 antenna nets, as heads-1
      - n/a
+     - n/a
      - Sixth back-end pass
    * - lift-1
      - 2ef5dd0, flow of 0c04f80 (gate outputs buffered, ingress port lift), 8 threads
      - clock tree; stopped in the scan hold stage
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -370,6 +405,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - every rule passes; LVS passes
      - 893,155
+     - 6,245
      - Seventh back-end pass
    * - pins-1
      - as full-4, a buffer at each SRAM pin and a 10% hold buffer limit at the route stage, 4 threads
@@ -380,6 +416,7 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - 0, no antenna violation
      - 902,747
+     - n/a
      - Seventh back-end pass
    * - t1
      - as full-4, its ECO stage's rerouted database finished, 8 threads
@@ -389,6 +426,7 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - 0
      - 0, no antenna violation
+     - n/a
      - n/a
      - Eighth back-end pass
    * - eco-1
@@ -400,4 +438,5 @@ and extraction. A record of each deciding run is in this folder.
      - 0
      - as full-4
      - 893,155
+     - 6,245
      - Eighth back-end pass

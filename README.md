@@ -11,83 +11,85 @@ forwarded-clock bus. The core runs at 102.4 MHz. The chip is one flat level,
 SRAMs, with full scan and March BIST through an IEEE 1149.1 TAP and an
 IEEE 1687 network.
 
-<img src="runs/full-4.png" width="300" alt="routed design">
+<img src="runs/v1.png" width="300" alt="routed design">
 
-The final database of run full-4: the macro column down the middle, the
-keep-out in the north-east corner, ingress pads on the west and egress on the
-east. The placed design is in `runs/place.png`.
+The final database of run v1: the macro column down the middle with the
+SRAM read capture registers in the band under each macro, the keep-out in
+the north-east corner, ingress pads on the west and egress on the east.
 
 **Status: not signed off.** RTL is frozen at commit 2ef5dd0 (see "RTL
-freeze" below). `make signoff` ran to the end from a clean checkout of
-commit 41c15af, this revision's flow, on 8 threads (run full-4, record
-"Seventh back-end pass"): every flow stage to the sealed and filled GDS,
-the full sign-off run with `--record`, and the project's own checks. Its
-sign-off verdict is OPEN: 26 checks pass, DRC and LVS among them, and slack, clocks and electrical are open. Setup and hold are met in
-every mode and corner except at the TDO output (-0.126 ns at the slow
-corner); the open items are that output, the ing_clk port skew (0.594 ns
-against 0.5 ns on 2 of 20 registers), the clock-pin slew at 2 of 6,137
-pins (209 ps against 150 ps at the typical corner, one leaf net that
-crosses a channel of the macro column), and 18 capacitance and 9 slew
-misses at SRAM pins. Of the project's own checks only the power ratio misses: idle power is 15.05% of full-load power against 15% (estimate). Every known miss is listed in `signoff/pending`. Since then only
-the ECO stage changed (commit 78c3a53). Run eco-1, `make signoff` on that
-commit from full-4's databases up to the route stage (their inputs
-unchanged), rerouted its edits cleanly but dropped the result by the
-stage's keep rule (setup -0.744 ns on repair buffers sized against unloaded
-nets), so its final database and every figure are full-4's (record "Eighth
-back-end pass").
-
-Run pins-1, a trial on 4 threads with a buffer at each SRAM pin in the route
-stage (not yet in the flow; its ECO stage not run, sign-off with
-`--only slack,clocks,electrical`), had no SRAM pin over any limit; one hold
-cell driving a 586 fF net and a scan-mode removal miss of 0.040 ns on the
-reset input were left (record "Seventh back-end pass").
+freeze" below). The figures below come from run v1 on commit fe8907c
+(record "Ninth back-end pass"): every flow stage from the channel relief to
+the sealed and filled GDS on 8 threads, on the databases up to placement of
+a rebuild of the previous flow whose inputs there are the same, then the
+full sign-off run with `--record` and every own check of `make signoff`,
+run beside it. Sign-off's verdict is FAIL (26 checks pass, DRC, LVS, gatesim and the
+outline goal among them), for one stale row: the clocks
+check passed every item (port skew and clock-pin slew are now met) but its
+pending row was still listed. Slack and electrical are open. Every
+register-to-register path meets setup and hold in every mode and corner;
+the open timing items are the TDO output (-0.126 ns at the slow corner,
+after three attempts), the four scan chain heads' inputs in func and bist
+(-1.767 ns, through hold cells of the ingress data bits) and rst_n's
+removal in scan mode at the fast corner (-0.299 ns at 47 reset pins). The
+SRAM outputs' capacitance misses of full-4 are gone; one repair buffer's
+net (433 fF), 7 slew misses and 3 clock buffers with a fanout of 9 or 10
+remain. The power ratios now pass (idle 14.2%, quarter load 39.1%,
+estimates). Of the own checks only the keep-out check fails, on the well
+and implant overhang of fill cells at the keep-out's edge. Every known miss
+is listed in `signoff/pending` with its cause; the commits after fe8907c
+change only records, the pending list and this file.
 
 ## Targets
 
-Sign-off figures come from the full `signoff run` of run full-4 (RTL of
-2ef5dd0, flow of 41c15af). Figures of the project's own checks name their
-run; power figures are estimates from a simulation at the typical corner.
+Sign-off figures come from the full `signoff run` of run v1 (RTL of
+2ef5dd0, flow of commit fe8907c). Figures of the project's own checks name
+their run; power figures are estimates from a zero-delay simulation at the
+typical corner.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | every register path met in func, scan and bist at every corner: worst setup +0.216 ns (core_eg_valid to u_mbist_g3.active, slow, func and bist), worst hold +0.057 ns (fast corner, u_enqueue.ctx_addr_q[0] to ctx_tail's A_ADDR[0]), scan hold +0.090 ns (fast); the only negative slack is tdo's output setup | sign-off | met |
-| TAP | 40% of TCK | tdo -0.126 ns at the slow corner in all three modes; the pads take 4.33 of the 4.70 ns, three attempts made | sign-off | open |
-| egress output delay | 8.8 ns before eg_clk, 8 pF | setup and hold met on every egress output at every corner (output hold +0.225 ns at the fast corner); of the outputs only tdo misses | sign-off | met, not signed off |
+| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | every register-to-register path met in func, scan and bist at every corner: worst setup +0.253 ns (u_frag.prefetch_flow[0] to update_sequence[10], slow), worst hold +0.036 ns (fast, bank_din_q[214] to bank 3's A_DIN), scan hold +0.084 ns (fast) | sign-off | met |
+| scan inputs at the chain heads | setup in func and bist | -1.767 ns at the slow corner on 4 paths (ing_data[3] to u_ingress.frame_data[46]/SCD, through the ingress bit's hold cells) | sign-off | open |
+| reset in scan mode | removal met | -0.299 ns at the fast corner at 47 of 1,805 reset pins (rst_n to u_frag.backlog[289]) | sign-off | open |
+| TAP | 40% of TCK | tdo -0.126 ns at the slow corner in all three modes; the pads take 4.33 of the 4.70 ns, three attempts made; met up to 19.4 MHz | sign-off | open |
+| egress output delay | 8.8 ns before eg_clk, 8 pF | setup and hold met on every egress output at every corner | sign-off | met, not signed off |
 | SPI | 10 MHz, synchronised | test=spi passes; crossings pass | bench; sign-off | closed at RTL |
 | modes | func, scan, bist | sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
 | grant to segment header | at most 9 cycles | 7 | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7 | closed at RTL |
 | back-to-back 16-byte grants | no idle egress beat | 0 | `bench_egress_idle_beats` | closed at RTL |
 | line-rate burst that fits | ing_xoff never high | 0 cycles | `bench_ingress_xoff_cycles` | closed at RTL |
 | bench on the netlist | every run, BIST included | gatesim passes (24 of 24 items) | sign-off | met |
-| flops behind clock gates | at least 92% | 97.46% of 6,137 flops | `make gate-coverage` on full-4's netlist | met |
+| flops behind clock gates | at least 92% | 97.46% of 6,137 flops | `make gate-coverage` on v1's netlist | met |
 | no SRAM enabled while idle | none | wrapper assertions never fired in 12 runs | bench | closed at RTL |
-| idle and 25% load power | at most 15% and 40% of full load | idle 15.05% and 25% load 39.5% of 14.800 mW (2.227 and 5.846 mW) (estimates: typical corner, full-4's final netlist and SPEF) | `make power-ratio` | open (idle) |
-| static IR drop | at most 1.6% at full-load power | 0.118% on VDD and 0.108% on VSS, six pads per rail | sign-off | met |
-| clocks | 150 ps pin slew, port skew | 209 ps on 2 of 6,137 clock pins at the typical corner (u_banks.buffer_data[29] and [30], at the far end of a 211 fF leaf net); ing_clk port skew 0.594 ns against 0.5 ns (u_ingress.beat_sof and beat_valid); scan-mode clk_core port skew 0.854 ns against 1.2 ns, met | sign-off | open |
-| electrical | Liberty and SDC limits | slow corner: 18 pins over their capacitance limit (SRAM A_DOUT, worst bank 1's A_DOUT[35] at 101.9 fF against 64 fF) and 9 over their slew limit (the BIST enables of u_free and u_link at 1.73 ns against 1 ns, SRAM data inputs) | sign-off | open |
-| routing | clean | 0 router and 0 antenna violations, 0 opens and shorts on 43,495 signal nets | sign-off | met |
-| LVS | clean | clean (SRAMs and pad cells as black boxes) | sign-off | met |
-| DRC | clean | every rule passes on full-4's GDS (863 KLayout rules and density), the SRAMs and pad cells as black boxes | sign-off | met |
-| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report, 893,155 um2 of cells after routing, among them 6,245 hold cells | sign-off; route stage | closed at synthesis |
-| die | 1.4 tall to wide, 53% start | 2249 x 3149 um (7.08 mm2), core 1528.80 x 2422.98 um, 54.7% after placement | floorplan and place stages | closed at placement |
-| keep-out | 300 x 300 um north-east, top metals only | no cells, rows or shapes on Metal1 to Metal5 in full-4's final database; fill in the GDS not checked | `make check-final` | met in the database |
+| idle and 25% load power | at most 15% and 40% of full load | idle 14.2% and 25% load 39.1% of 14.652 mW (2.087 and 5.728 mW) (estimates: typical corner, v1's final netlist and SPEF) | `make power-ratio` | met |
+| static IR drop | at most 1.6% at full-load power | 0.151% on VDD and 0.146% on VSS, six pads per rail | sign-off | met |
+| clocks | 150 ps pin slew, port skew | every item passes in every mode and corner (ing_clk port registers within 0.11 ns of each other at the clock tree stage) | sign-off | met |
+| electrical | Liberty and SDC limits | no SRAM output over its limit; 1 repair buffer at 432.9 fF against 300 fF, 7 slew misses at the slow corner (SRAM data inputs up to 0.874 ns against 0.595 ns), 3 clock buffers with a fanout of 9 or 10 | sign-off | open |
+| routing | clean | routing passes: 0 router and 0 antenna violations | sign-off | met |
+| LVS | clean | passes (27 of 27 items; SRAMs and pad cells as black boxes) | sign-off | met |
+| DRC | clean | every rule passes on v1's GDS (863 KLayout rules and density, with the keep-out cleared of fill), the SRAMs and pad cells as black boxes | sign-off | met |
+| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report, 895,241 um2 of cells after routing, among them 6,208 hold cells (4,854 on scan shift paths) | sign-off; route stage; `make hold-cells` | closed at synthesis |
+| die | 1.4 tall to wide, 53% start, at most 7,082,101 um2 | 2249 x 3149 um (7.08 mm2), core 1528.80 x 2422.98 um | floorplan stage; sign-off goals | closed at RTL freeze |
+| keep-out | 300 x 300 um north-east, top metals only | no cells, rows or Metal1 to Metal5 shapes in v1's database and no fill below TopMetal1 in its GDS; 159 pSD and 79 NWell shapes of fill cells at its west edge reach 0.55 um into it | `make check-final`, `make check-keepout` | open |
 | pads | 73, by side | 73 on their sides | floorplan check | closed at placement |
-| full scan | four chains on the data pads | 1507, 1506, 1506, 1506 flops, each beginning at the ingress register nearest its pad; shift simulation passes on full-4's final netlist (201 or 202 bits compared per chain, 0 wrong) and fails with a cut chain | `make scan-shift` | met |
-| memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL and in gatesim | bench; sign-off | met |
-| four-state reset | no control output unknown | 8 outputs known over 2,000 cycles in Icarus on the RTL; fails without a reset | `make xcheck` | met at RTL |
-| seal ring and fill | present | seal ring, metal fill and our own Activ and GatPoly fill in full-4's GDS | finish stage | met |
+| full scan | four chains on the data pads | 1507, 1506, 1506, 1506 flops; shift simulation passes on v1's final netlist and fails with a cut chain | `make scan-shift` | met |
+| memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL and in gatesim; on v1's final netlist all nine memories read PASS, and with a stuck bit in bank 2 only bank 2 reads FAIL | bench; sign-off; `make bist-log` | met |
+| four-state reset | no control output unknown | 8 outputs known over 2,000 cycles in Icarus on the RTL and on v1's final netlist; fails without a reset | `make xcheck`, `make xcheck-netlist` | met |
+| seal ring and fill | present | seal ring, metal fill and our own Activ and GatPoly fill in v1's GDS | finish stage | met |
 
 ## Worst paths
 
-From sign-off of run full-4, slow corner unless noted.
+From sign-off of run v1, slow corner unless noted.
 
 | check | slack | path |
 |---|---|---|
+| setup, func and bist | -1.767 ns | ing_data[3] through 11 hold cells and 4 chain-head delay cells to u_ingress.frame_data[46]/SCD |
+| removal, scan, fast | -0.299 ns | rst_n to u_frag.backlog[289]/RESET_B |
 | output setup, tdo, every mode | -0.126 ns | tck pad, the TDO register's clock to output, tdo pad into 3 pF |
-| setup, func and bist | +0.216 ns | core_eg_valid to u_mbist_g3.active |
-| hold, func and bist, fast | +0.057 ns | u_enqueue.ctx_addr_q[0] to ctx_tail's A_ADDR[0] |
-| hold, func and bist, slow | +0.102 ns | u_banks.bank_din_q[182] to bank 2's A_DIN[54] |
-| hold, scan, fast | +0.090 ns | frame_entry[37] to u_ingress.frame_data[247]/SCD |
+| setup, register to register | +0.253 ns | u_frag.prefetch_flow[0] to u_frag.update_sequence[10] |
+| hold, func and bist, fast | +0.036 ns | u_banks.bank_din_q[214] to bank 3's A_DIN |
+| hold, scan, fast | +0.084 ns | u_banks.free_ren_q to u_enqueue.walk_state[2] |
 
 ## RTL freeze
 
@@ -114,21 +116,52 @@ in-chip latency test, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan check with its seen
 failure. It takes about 10 minutes on 8 threads.
 
-Other targets: `make bench` (the testbench runs alone), the flow stages
+Other targets: `make bench` and `make bench-bad` (the testbench runs alone,
+and its RTL monitors on faulty copies), the flow stages
 `make synth floorplan pdn place spread dft cts hold scan_hold route eco finish`,
-`make model` (the Murphi models), `make latency`, `make checks` and
-`make checks-bad` (the four-state reset check, the power ratios and
-clock-gate coverage, and their seen failures), `make scan-shift`,
-`make check-final` and its bad inputs (`make check-scan-chains-bad`,
-`make check-scan-enable-bad`), and
+`make model` (the Murphi models), `make latency`, `make unit-frag`,
+`make checks` and `make checks-bad` (the four-state reset check, the power
+ratios and clock-gate coverage, and their seen failures), `make xcheck-netlist`,
+`make scan-shift`, `make check-final`, `make check-keepout`, `make bist-log`
+and the bad input of each, `make hold-cells` (hold cells by mode and cause),
+`make clock-report`, `make power-report`, `make handoff` and
 `make signoff`. That target builds every stage to the GDS, runs the full
 sign-off with `--record`, then the project's own checks and their bad inputs,
-and fails if any step failed. On run full-4 (8 threads, commit 41c15af, on a
-machine shared with one or two 4-thread runs) it took 313 minutes: the stages
-3 h 16 min (route 89 min, ECO 53, finishing 26), the sign-off run 91 min with
-8 jobs, DRC most of it, and the own checks 24 min. It ended with
-`make signoff: failed: power-ratio`, the one own check whose figure misses;
-sign-off's verdict was OPEN, every failing item on the pending list.
+and fails if any step failed. On run full-4 (8 threads, commit 41c15af) it
+took 313 minutes: the stages 3 h 16 min (route 89 min, ECO 53, finishing
+26), the sign-off run 91 min with 8 jobs, DRC most of it, and the own checks
+24 min. On run v1 the stages from the channel relief on took 3 h 12 min
+(route 93 min, ECO 48, finishing 29).
+
+## Hand-off views
+
+`make handoff` writes the views into `build/handoff/`, named by the commit,
+and reads each one back with the tool that uses it. From run v1's final
+database (commit fe8907c, not a release):
+
+| view | size | note |
+|---|---|---|
+| GDS, sealed and filled | 114.5 MB | |
+| netlist, logic only | 5.6 MB | |
+| netlist with supply pins and physical-only cells | 13.6 MB | |
+| abstract LEF | 10 kB | outline, bond-pad pins, obstructions |
+| SPEF, slow, typical and fast | 52.0 MB each | one nominal extraction under three names: the kit's OpenRCX rules are nominal only |
+| SDC, func, scan and bist | 17 kB each | clocks propagated |
+| Liberty timing model, slow, typical and fast | 25 kB each | func mode; no arcs to the egress outputs, whose clock is made inside the chip |
+| power report, BIST log and fault run, clock report | | from `make power-report`, `make bist-log`, `make clock-report` |
+
+Power by workload on run v1's final netlist and extraction (estimates:
+activity from a zero-delay simulation of the 20 us window of each bench
+run):
+
+| run | corner | standard cells | SRAMs | pads on VDD | pads on IOVDD | total |
+|---|---|---|---|---|---|---|
+| test=full_load | typical | 14.569 mW | 0.856 mW | 0.050 mW | 21.979 mW | 37.453 mW |
+| test=load25 | typical | 5.693 mW | 0.128 mW | 0.046 mW | 9.602 mW | 15.468 mW |
+| test=idle | typical | 2.067 mW | 0.004 mW | 0.018 mW | 5.247 mW | 7.337 mW |
+| test=full_load | slow | 11.848 mW | 0.730 mW | 0.039 mW | 18.037 mW | 30.654 mW |
+| test=load25 | slow | 4.643 mW | 0.129 mW | 0.036 mW | 7.880 mW | 12.689 mW |
+| test=idle | slow | 1.688 mW | 0.025 mW | 0.014 mW | 4.306 mW | 6.034 mW |
 
 Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator,
