@@ -440,3 +440,25 @@ and extraction. A record of each deciding run is in this folder.
      - 893,155
      - 6,245
      - Eighth back-end pass
+   * - base
+     - 2ef5dd0, flow of 98515e7 (full-4's) rebuilt on a new machine, 8 threads to placement, 4 from the scan stage
+     - route
+     - -0.124 (flow extraction, tdo only)
+     - -0.124
+     - +0.022
+     - 0
+     - 0, no antenna violation
+     - n/a
+     - 6,245
+     - Ninth back-end pass
+   * - v1
+     - 2ef5dd0, ``make signoff`` steps on fe8907c from base's databases up to placement, 8 threads
+     - every stage (ECO's rerouted design dropped), full ``signoff run``, own checks
+     - -1.767 (sign-off, chain-head scan inputs; tdo -0.126; registers +0.253)
+     - -0.124 (flow extraction)
+     - +0.043 (fast +0.036; scan removal -0.299 fast)
+     - 0
+     - every rule passes; LVS passes
+     - 895,241
+     - 6,208
+     - Ninth back-end pass
