@@ -137,11 +137,12 @@ pins (minimum, maximum and mean, with the SRAM clock pins apart) and the
 skew, which is the latest less the earliest insertion delay. For the egress
 it gives the rise of eg_clk at its pin against the change of every eg_data
 bit at its pin, both from the same edge of eg_clk_div. The table below is
-filled from that report on the release run, and has no figures until then.
+that report on the final database of run v1 (commit fe8907c), which is not a
+release.
 
-.. list-table:: Insertion delay at the registers (release run)
+.. list-table:: Insertion delay at the registers (run v1, commit fe8907c)
    :header-rows: 1
-   :widths: 12 12 16 12 12 12 12 12
+   :widths: 10 8 18 8 10 10 10 10
 
    * - mode
      - corner
@@ -151,14 +152,214 @@ filled from that report on the release run, and has no figures until then.
      - max (ns)
      - mean (ns)
      - skew (ns)
-   * - func, scan, bist
-     - slow, fast
-     - each clock
-     - to be filled
-     -
-     -
-     -
-     -
+   * - func
+     - slow
+     - clk_core
+     - 5123
+     - 2.687
+     - 3.838
+     - 3.494
+     - 1.151
+   * - func
+     - slow
+     - clk_core (SRAMs)
+     - 10
+     - 2.648
+     - 3.147
+     - 2.870
+     - 0.499
+   * - func
+     - slow
+     - ing_clk
+     - 882
+     - 3.953
+     - 4.802
+     - 4.641
+     - 0.850
+   * - func
+     - slow
+     - tck
+     - 112
+     - 0.897
+     - 1.172
+     - 0.908
+     - 0.275
+   * - func
+     - slow
+     - eg_clk_div
+     - 20
+     - 4.559
+     - 5.121
+     - 5.064
+     - 0.563
+   * - func
+     - fast
+     - clk_core
+     - 5123
+     - 1.339
+     - 1.994
+     - 1.694
+     - 0.654
+   * - func
+     - fast
+     - clk_core (SRAMs)
+     - 10
+     - 1.275
+     - 1.688
+     - 1.433
+     - 0.414
+   * - func
+     - fast
+     - ing_clk
+     - 882
+     - 1.700
+     - 2.106
+     - 2.031
+     - 0.406
+   * - func
+     - fast
+     - tck
+     - 112
+     - 0.385
+     - 0.484
+     - 0.391
+     - 0.099
+   * - func
+     - fast
+     - eg_clk_div
+     - 20
+     - 2.091
+     - 2.358
+     - 2.329
+     - 0.267
+   * - scan
+     - slow
+     - clk_core
+     - 6025
+     - 2.687
+     - 4.612
+     - 3.633
+     - 1.925
+   * - scan
+     - slow
+     - clk_core (SRAMs)
+     - 10
+     - 2.648
+     - 3.147
+     - 2.870
+     - 0.499
+   * - scan
+     - slow
+     - tck
+     - 112
+     - 0.897
+     - 1.172
+     - 0.908
+     - 0.275
+   * - scan
+     - fast
+     - clk_core
+     - 6025
+     - 1.339
+     - 2.242
+     - 1.763
+     - 0.902
+   * - scan
+     - fast
+     - clk_core (SRAMs)
+     - 10
+     - 1.275
+     - 1.688
+     - 1.433
+     - 0.414
+   * - scan
+     - fast
+     - tck
+     - 112
+     - 0.385
+     - 0.484
+     - 0.391
+     - 0.099
+   * - bist
+     - slow
+     - clk_core
+     - 5123
+     - 2.687
+     - 3.838
+     - 3.494
+     - 1.151
+   * - bist
+     - slow
+     - clk_core (SRAMs)
+     - 10
+     - 2.648
+     - 3.147
+     - 2.870
+     - 0.499
+   * - bist
+     - slow
+     - ing_clk
+     - 882
+     - 3.953
+     - 4.802
+     - 4.641
+     - 0.850
+   * - bist
+     - slow
+     - tck
+     - 112
+     - 0.897
+     - 1.172
+     - 0.908
+     - 0.275
+   * - bist
+     - slow
+     - eg_clk_div
+     - 20
+     - 4.559
+     - 5.121
+     - 5.064
+     - 0.563
+   * - bist
+     - fast
+     - clk_core
+     - 5123
+     - 1.339
+     - 1.994
+     - 1.694
+     - 0.654
+   * - bist
+     - fast
+     - clk_core (SRAMs)
+     - 10
+     - 1.275
+     - 1.688
+     - 1.433
+     - 0.414
+   * - bist
+     - fast
+     - ing_clk
+     - 882
+     - 1.700
+     - 2.106
+     - 2.031
+     - 0.406
+   * - bist
+     - fast
+     - tck
+     - 112
+     - 0.385
+     - 0.484
+     - 0.391
+     - 0.099
+   * - bist
+     - fast
+     - eg_clk_div
+     - 20
+     - 2.091
+     - 2.358
+     - 2.329
+     - 0.267
 
 The rows run over func, scan and bist, the slow and fast corners and the five
 clocks. scan has no ing_clk and no eg_clk_div, and eg_clk has no register of
@@ -179,10 +380,10 @@ On run full-4 that path takes 4.83 ns at the slow corner with the SDC's
 derates. It meets the 40% budget when 0.1 T - 0.3 ns is at least 4.83 ns,
 that is for a period of at least 51.3 ns, so the highest TCK at which TDO
 meets its budget at the slow corner is 19.4 MHz (rounded down). At 20 MHz
-TDO is 0.13 ns late at the slow corner. The slack at the typical corner is
-filled in from the release run.
+TDO is 0.13 ns late at the slow corner. On run v1 it has 1.79 ns of slack at
+the typical corner and 2.71 ns at the fast corner.
 
-.. list-table:: TDO at 20 MHz
+.. list-table:: TDO at 20 MHz, func mode
    :header-rows: 1
    :widths: 30 35 35
 
@@ -191,10 +392,13 @@ filled in from the release run.
      - run
    * - slow
      - -0.126
-     - full-4
+     - full-4 and v1
    * - typical
-     - to be filled
-     - release run
+     - +1.788
+     - v1
+   * - fast
+     - +2.710
+     - v1
 
 Reset and bring-up
 ------------------
@@ -455,9 +659,11 @@ power is split into its VDD and IOVDD shares, and the IOVDD share includes
 the board loads of "Board loads" above. The figures are estimates, because
 the activity comes from a simulation without timing, which counts no
 glitches. The kit has slow views of all four SRAMs, so no figure rests on a
-typical-only SRAM model. The table is filled from the release run.
+typical-only SRAM model. The table comes from ``make power-report`` on the
+final netlist and extraction of run v1 (commit fe8907c, not a release), each
+run over its window of 12 to 32 us of simulated time.
 
-.. list-table:: Power by workload (release run, estimates)
+.. list-table:: Power by workload (run v1, estimates)
    :header-rows: 1
    :widths: 14 10 12 12 12 12 14 14
 
@@ -471,52 +677,52 @@ typical-only SRAM model. The table is filled from the release run.
      - IOVDD total (mW)
    * - full_load
      - typical
-     - to be filled
-     -
-     -
-     -
-     -
-     -
+     - 14.569
+     - 0.856
+     - 0.050
+     - 21.979
+     - 15.475
+     - 21.979
    * - full_load
      - slow
-     -
-     -
-     -
-     -
-     -
-     -
+     - 11.848
+     - 0.730
+     - 0.039
+     - 18.037
+     - 12.618
+     - 18.037
    * - load25
      - typical
-     -
-     -
-     -
-     -
-     -
-     -
+     - 5.693
+     - 0.128
+     - 0.046
+     - 9.602
+     - 5.867
+     - 9.602
    * - load25
      - slow
-     -
-     -
-     -
-     -
-     -
-     -
+     - 4.643
+     - 0.129
+     - 0.036
+     - 7.880
+     - 4.809
+     - 7.880
    * - idle
      - typical
-     -
-     -
-     -
-     -
-     -
-     -
+     - 2.067
+     - 0.004
+     - 0.018
+     - 5.247
+     - 2.089
+     - 5.247
    * - idle
      - slow
-     -
-     -
-     -
-     -
-     -
-     -
+     - 1.688
+     - 0.025
+     - 0.014
+     - 4.306
+     - 1.728
+     - 4.306
 
 Idle power is split further into groups of cells, at both corners. The clock
 tree's cells are classed by a walk from each clock's source. The ungated
@@ -525,7 +731,7 @@ source, the gated branches are the tree cells below a gate, and the SRAM
 clock buffers are the tree buffers that drive an SRAM clock pin, whether
 gated or not.
 
-.. list-table:: Idle power by group (release run, estimates)
+.. list-table:: Idle power by group (run v1, estimates)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -534,33 +740,41 @@ gated or not.
      - typical (mW)
      - slow (mW)
    * - ungated clock trunk
-     - to be filled
-     -
-     -
+     - 140
+     - 1.759
+     - 1.389
    * - clock gates
-     -
-     -
-     -
+     - 597
+     - 0.091
+     - 0.067
    * - gated clock branches
-     -
-     -
-     -
+     - 2733
+     - 0.000
+     - 0.000
    * - SRAM clock buffers
-     -
-     -
-     -
+     - 11
+     - 0.000
+     - 0.000
    * - ungated registers
-     -
-     -
-     -
+     - 156
+     - 0.194
+     - 0.155
    * - leakage, every cell
-     -
-     -
-     -
-   * - the rest (other standard cells, SRAMs and pads)
-     -
-     -
-     -
+     - 
+     - 0.019
+     - 0.095
+   * - other standard cells
+     - 
+     - 0.008
+     - 0.007
+   * - SRAMs
+     - 9
+     - 0.000
+     - 0.000
+   * - pads
+     - 73
+     - 5.265
+     - 4.320
 
 Every group but leakage is dynamic power (internal and switching), and the
 groups add up to the idle total.

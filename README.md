@@ -38,7 +38,7 @@ remain. The power ratios now pass (idle 14.2%, quarter load 39.1%,
 estimates). Of the own checks only the keep-out check fails, on the well
 and implant overhang of fill cells at the keep-out's edge. Every known miss
 is listed in `signoff/pending` with its cause; the commits after fe8907c
-change only records, the pending list and this file.
+change only documents, run records and the pending list.
 
 ## Targets
 
@@ -114,7 +114,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs sign-off's lock, design, bench, coverage and mutants checks, the
 in-chip latency test, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan check with its seen
-failure. It takes about 10 minutes on 8 threads.
+failure. It took 13 minutes on 8 threads on a clean clone of fe8907c.
 
 Other targets: `make bench` and `make bench-bad` (the testbench runs alone,
 and its RTL monitors on faulty copies), the flow stages
