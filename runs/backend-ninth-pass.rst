@@ -107,6 +107,11 @@ list still carried its row, which the run's rule is to remove. The SRAM
 outputs, the port skew, the clock-pin slew and the idle power ratio are
 closed where they arose.
 
+With the pending list brought up to date (commit 58d0778), ``signoff run
+--only slack,clocks,electrical`` on the same database gave clocks PASS (30
+of 30 items) and slack and electrical OPEN, every failing item under its
+row.
+
 Three misses are new, and each has its cause in this pass:
 
 * The far-sink twins are made after the tree's fanout twins, and each is a
