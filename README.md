@@ -23,12 +23,11 @@ freeze" below). The figures below come from run v1 on commit fe8907c
 the sealed and filled GDS on 8 threads, on the databases up to placement of
 a rebuild of the previous flow whose inputs there are the same, then the
 full sign-off run with `--record` and every own check of `make signoff`,
-run beside it. Sign-off's verdict is FAIL (26 checks pass, DRC, LVS, gatesim and the
-outline goal among them), for one stale row: the clocks
-check passed every item (port skew and clock-pin slew are now met) but its
+run beside it. Sign-off's verdict is FAIL (26 checks pass, DRC, LVS, gatesim and
+the outline goal among them), for one stale row: the clocks check passed every item (port skew and clock-pin slew are now met) but its
 pending row was still listed. With the pending list brought up to date,
 `signoff run --only slack,clocks,electrical` on the same database gives
-clocks PASS and slack and electrical OPEN. Slack and electrical are open. Every
+clocks PASS and slack and electrical OPEN. Every
 register-to-register path meets setup and hold in every mode and corner;
 the open timing items are the TDO output (-0.126 ns at the slow corner,
 after three attempts), the four scan chain heads' inputs in func and bist
