@@ -172,6 +172,14 @@ cells from it), but 159 pSD and 79 NWell shapes of the sg13g2_fill_1 cells
 that abut its west edge reach up to 0.55 um into it. The keep-out's
 placement blockage needs a margin for the cells' well overhang.
 
+The BIST log's four-state simulation showed a weakness that no output shows:
+read_q and bist_en_q in the SRAM wrappers have no reset and load only when
+their input changes, so with the kit's cell models they stay unknown, and so
+do the capture registers and FAIL bits behind them, until a BIST run or a
+read sets them. ``make bist-log`` therefore starts every register at a fixed
+value and says so in its log. The RTL is frozen, and this is listed here
+rather than changed.
+
 What is left
 ------------
 
