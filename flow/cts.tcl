@@ -557,6 +557,15 @@ flow_edit_begin
 lassign [flow_strengthen_clock_drivers clock_strong 0.15] upsized beside
 puts "clock drivers: $upsized upsized, $beside buffered"
 puts "clock leaves twinned for far sinks: [flow_twin_far_sinks clock_far 0.13 150]"
+# Fanout twins again, last: each far-sink twin is a new sink on its parent's
+# net, and on run v1 three tree buffers were left with 9 or 10 sinks against
+# Liberty's fanout limit of 8. A twin is itself a new sink one level up, so
+# the rounds go on until none is made.
+for {set round 0} {$round < 4} {incr round} {
+  set late [flow_twin_clock_drivers clock_twin_late_$round]
+  puts "clock twins after the far-sink twins, round $round: $late"
+  if {!$late} break
+}
 global_connect
 detailed_placement
 flow_edit_end

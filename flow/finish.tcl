@@ -3,9 +3,30 @@ source flow/common.tcl
 set_thread_count [flow_threads]
 
 flow_read_views slow
-read_db $flow_build/eco.odb
+read_db $flow_build/route.odb
 set block [ord::get_db_block]
 flow_check_supplies
+
+# Fill cells beside the keep-out. The rows end at the keep-out's placement
+# blockage, and the kit's fill cells draw their NWell and pSD past their own
+# outline: on run v1 the sg13g2_fill_1 cells abutting its west edge put 79
+# NWell and 159 pSD shapes up to 0.24 um inside it (check-keepout on v1's
+# GDS). Fill cells within 1 um of the keep-out are taken out; the rows there
+# end in a gap, as they do at the macros' halos.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin [expr {round(1.0 * $dbu)}]
+lassign [flow_keepout] keep_x0 keep_y0 keep_x1 keep_y1
+set keepout_fill 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $keep_x0 - $margin && [$box xMin] < $keep_x1 + $margin &&
+      [$box yMax] > $keep_y0 - $margin && [$box yMin] < $keep_y1 + $margin} {
+    odb::dbInst_destroy $inst
+    incr keepout_fill
+  }
+}
+puts "fill cells taken out beside the keep-out: $keepout_fill"
 
 # The ports sit on the bond pads, whose pin runs from Metal2 to TopMetal2.
 # Signals end at Metal5, so each signal port's shape moves to the pad's

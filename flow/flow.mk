@@ -1,5 +1,5 @@
 # Skagit-QM implementation flow: synthesis, floorplan, power grid, placement,
-# channel relief, scan, clock tree, hold repair, routing, ECO and finishing
+# channel relief, scan, clock tree, hold repair, routing with its ECO round, and finishing
 #
 # Each stage restarts from the previous stage's checkpoint under build/flow.
 # A stage is redone when the content of its inputs changes: its stamp file
@@ -12,7 +12,7 @@ FLOW_ENV := THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen
 FLOW_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SDC := flow/func.sdc flow/scan.sdc flow/bist.sdc flow/clocks.tcl
 
-.PHONY: synth floorplan pdn place spread dft cts hold scan_hold route finish eco check-floorplan check-final check-floorplan-bad \
+.PHONY: synth floorplan pdn place spread dft cts hold scan_hold route finish check-floorplan check-final check-floorplan-bad \
   check-scan-chains-bad check-scan-enable-bad scan-shift scan-shift-bad FORCE
 
 synth: $(FLOW_BUILD)/synth.v
@@ -26,7 +26,6 @@ hold: $(FLOW_BUILD)/hold.odb
 scan_hold: $(FLOW_BUILD)/scan_hold.odb
 route: $(FLOW_BUILD)/route.odb
 finish: $(FLOW_BUILD)/finish.odb
-eco: $(FLOW_BUILD)/eco.odb
 
 # $(1): the stamp, $(2): the input files
 define flow_stamp
@@ -63,13 +62,10 @@ $(FLOW_BUILD)/scan_hold.stamp: $(FLOW_BUILD)/hold.odb FORCE
 	$(call flow_stamp,$@,$< flow/scan_hold.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/scan_hold.odb FORCE
-	$(call flow_stamp,$@,$< flow/route.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/route.tcl flow/eco_edits.tcl flow/clock_fix.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
-$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/eco.odb FORCE
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/route.odb FORCE
 	$(call flow_stamp,$@,$< flow/finish.tcl flow/stream.py flow/fill_topup.drc flow/fill_activ.py flow/common.tcl)
-
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb FORCE
-	$(call flow_stamp,$@,$< flow/eco.tcl flow/clock_fix.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
 
 # Logs stay in build/flow; a failing stage prints the end of its log
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp

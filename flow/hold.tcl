@@ -14,10 +14,12 @@ set ::clock_tree_built 1
 flow_read_sdc flow/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_clocks {eg_clk eg_clk_div}]
-# Scan enable stays free in the flow's sessions, so each scan input's path to
-# the first flop of its chain would be timed as an ing_clk to clk_core
-# crossing. It is a shift path only, which the scan mode times.
-set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]}] -to [get_pins */SCD]
+# Scan enable stays free in the flow's sessions, and each scan input's path
+# to the first flop of its chain stays timed, as sign-off times it in the
+# functional modes: ing_data against ing_clk into the SCD pin of an ingress
+# register. With the path cut here, hold repair for the ingress data bits put
+# up to 8 hold cells ahead of the split to the chain head, and on run v1 the
+# four scan inputs missed their functional setup by up to 1.767 ns.
 
 set block [ord::get_db_block]
 source $platform/setRC.tcl

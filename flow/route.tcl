@@ -1,6 +1,8 @@
 # Skagit-QM routing: SRAM antenna cells, global route, antenna repair, fill cells, detailed route
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_fix.tcl
+source flow/eco_edits.tcl
 set_thread_count [flow_threads]
 
 # Both corners, so that the repairs at global route keep hold at the fast
@@ -10,10 +12,12 @@ read_db $flow_build/scan_hold.odb
 set ::clock_tree_built 1
 flow_read_sdc flow/func.sdc
 unset_case_analysis [get_ports scan_en]
-# Scan enable stays free in the flow's sessions, so each scan input's path to
-# the first flop of its chain would be timed as an ing_clk to clk_core
-# crossing. It is a shift path only, which the scan mode times.
-set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3]}] -to [get_pins */SCD]
+# Scan enable stays free in the flow's sessions, and each scan input's path
+# to the first flop of its chain stays timed, as sign-off times it in the
+# functional modes: ing_data against ing_clk into the SCD pin of an ingress
+# register. With the path cut here, hold repair for the ingress data bits put
+# up to 8 hold cells ahead of the split to the chain head, and on run v1 the
+# four scan inputs missed their functional setup by up to 1.767 ns.
 # The egress clocks' hold was repaired at the fast corner alone. With both
 # corners loaded their latencies mix, so their hold is left out of this
 # session's repairs; sign-off times them one corner at a time.
@@ -98,10 +102,13 @@ puts [format "global route: setup %.3f ns, hold %.3f ns" \
 # (105 endpoints), hold -0.151 ns at the slow corner (bank 3's data inputs),
 # SRAM data outputs loaded to 65-160 fF against their 64 fF limit and SRAM
 # inputs with up to 0.85 ns of slew against 0.595 ns. The repairs here
-# therefore keep 0.5 ns of setup, 0.2 ns of hold, 40% of capacitance and 30%
-# of slew in hand.
+# therefore keep 0.5 ns of setup, 40% of capacitance and 30% of slew in hand.
+# Hold keeps 0.05 ns: with 0.2 ns (run v1) this repair bought 4,587 hold
+# cells, 4,854 of the routed design's 6,208 sat on scan shift paths, and the
+# slack of 5,073 cells' chains met hold at the fast corner on the extraction
+# without them. The last hold repair is the ECO stage's, on extracted wires.
 set route_setup_margin 0.5
-set route_hold_margin 0.2
+set route_hold_margin 0.05
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30 -cap_margin 40
@@ -165,6 +172,30 @@ for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
   set antenna_violations [check_antennas -report_file $flow_build/route_antenna.rpt]
 }
 
+# ECO on the extracted wires, in this session (see flow/eco_edits.tcl), and
+# the touched nets routed again in detail with the antenna rounds as above
+define_process_corner -ext_model_index 0 X
+set eco_stream [open $flow_build/route_eco.rpt w]
+set eco_nets [eco_round $eco_stream]
+if {$eco_nets > 0} {
+  detailed_route \
+    -output_drc $flow_build/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  set violations [detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $flow_build/route_antenna.rpt]
+  for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    global_connect
+    detailed_route \
+      -output_drc $flow_build/route_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antenna_violations [check_antennas -report_file $flow_build/route_antenna.rpt]
+  }
+}
+
 # Fill cells only: decap cells break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -177,10 +208,13 @@ write_db $flow_build/route.odb
 
 # Timing on extracted wires, after the database is saved. The extraction
 # reaches the timer only through a SPEF.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_build/route.spef
 read_spef $flow_build/route.spef
+puts $eco_stream "router_violations $violations"
+puts $eco_stream "antenna_violations $antenna_violations"
+eco_figures $eco_stream ""
+close $eco_stream
 set summary $flow_build/route.rpt
 set stream [open $summary w]
 puts $stream "overflow $overflow"

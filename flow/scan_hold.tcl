@@ -24,12 +24,14 @@ puts [format "before repair: hold %.3f ns" $hold_before]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.8 -max_buffer_percent 25
 
 # Chain heads. Each scan input reaches its chain's first flop from the pad,
-# and that flop sits behind the core's gates, whose routed latency came out
-# later than this stage's estimate: scan hold read -1.216 ns (full-1) and
-# -0.861 ns (route-b) there at sign-off, after 0.05 ns here. Delay cells go
-# ahead of each first flop's scan input until its hold slack is 1.0 ns; the
-# 40 ns shift period has room for them, and the functional mode does not use
-# the path.
+# and that flop sits behind the ingress clock's gates. Delay cells go ahead
+# of each first flop's scan input until its hold slack here is 0.3 ns. The
+# same wire is timed in the functional modes, launched 4.5 ns after ing_clk,
+# and there it has room for about twelve delay cells at the slow corner:
+# with a target of 1.0 ns here (run v1) the head delays and the ingress
+# data bit's hold cells came to fifteen, and func setup missed by 1.767 ns
+# at sign-off, where scan hold had 1.48 ns to spare. The route stage's ECO
+# round reads both on the extracted wires.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set stream [open $flow_build/scan_chains.txt]
 set chain_lines [split [read $stream] \n]
@@ -45,7 +47,7 @@ for {set line 0} {$line < [llength $chain_lines]} {incr line} {
   set pin [get_pins "$head/SCD"]
   lassign [$flop getLocation] x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  for {set step 0} {$step < 8 && [get_property $pin slack_min] < 1.0} {incr step} {
+  for {set step 0} {$step < 8 && [get_property $pin slack_min] < 0.3} {incr step} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
       -buffer_name scan_head_delay_${chain}_$step -net_name scan_head_delay_${chain}_${step}_net
     estimate_parasitics -placement
