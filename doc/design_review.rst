@@ -291,6 +291,43 @@ flow, not the plan, had caused. Each was taken to where it arose.
      - The kit's fill and the flow's own fill went into the keep-out on
        seven layers below TopMetal1.
      - The finishing stage removes and keeps fill out of it (commit
-       880b721). The well and implant overhang of fill cells at its edge is
-       still open.
-     - run v1: ``make check-keepout`` fails on 2 layers, 0.55 um deep
+       880b721), and takes out the fill cells within 1 um of it, whose
+       NWell and pSD reached 0.24 um inside (commit e07ea70).
+     - run v1: ``make check-keepout`` failed on 2 layers; run e2: see the
+       record "Tenth back-end pass"
+   * - C5
+     - medium
+     - The hold and route stages cut the scan inputs' paths to the chain
+       heads as a crossing, but the heads are ingress registers on ing_clk,
+       timed in func and bist. Hold repair for the ingress data bits put
+       8 hold cells ahead of the split, the scan hold stage 4 head delays
+       after it: -1.767 ns of functional setup on v1.
+     - The paths stay timed in every flow session; the scan hold stage's
+       head target falls from 1.0 to 0.3 ns; the route stage's ECO edits
+       move a head's branch along the shared chain if the extraction still
+       shows a miss (commit e07ea70).
+     - run e2, record "Tenth back-end pass"
+   * - C6
+     - medium
+     - rst_n reaches the flops through the reset bypass in scan mode, and
+       no flow session timed its removal there: -0.299 ns at 47 pins at the
+       fast corner on v1.
+     - The route stage's ECO edits time it with test_mode at 1 on the
+       extraction and put delay cells ahead of the bypass mux's test input
+       (commit e07ea70).
+     - run e2, record "Tenth back-end pass"
+   * - C7
+     - low
+     - The route stage repaired hold with 0.2 ns of margin at both corners
+       on global-route wires and bought 4,587 hold cells on v1, most on
+       scan shift paths that met hold without them.
+     - 0.05 ns at global route and the last hold repair on the extraction,
+       in the route stage's ECO edits (commit e07ea70).
+     - run e2, record "Tenth back-end pass"
+   * - C8
+     - low
+     - The tree stage's far-sink twins came after its fanout twins, and
+       left three clock buffers with 9 or 10 sinks on v1.
+     - Fanout twins again after the far-sink twins, in rounds (commit
+       e07ea70).
+     - run e2, record "Tenth back-end pass"

@@ -90,9 +90,116 @@ Causes taken back to their stages
 Run e2
 ------
 
-RESULTS
+Run e2 is the flow of commit e07ea70 on 8 threads from the clock tree
+stage on, on v1's databases up to scan insertion (those stages' inputs are
+the same in both commits), then finishing. Stage times: clock tree 488 s,
+hold 80 s, scan hold 107 s, route 3,970 s (the ECO edits and their reroute
+included), finishing about 30 minutes.
+
+* Clock tree: after the 11 far-sink twins, 3 fanout twins in the first
+  round and none in the second.
+* Hold stage: 1,261 hold cells (v1 1,267); the chain heads' paths were
+  timed, and its worst hold before repair was at u_ingress.frame_data[46]/SCD.
+* Scan hold stage: one head delay per chain (estimated scan hold 0.40 to
+  0.54 ns), where v1 put four.
+* Route stage, at global route: hold repair at 0.05 ns found 174 endpoints
+  and grew the cell area by 0.2% (v1 at 0.2 ns: 4,972 endpoints, 3.4%).
+  Detailed routing 0 violations after five passes, antenna rounds clean.
+
+The ECO edits in the route stage (``build/flow/route_eco.rpt``, this
+session's nominal extraction; the 0.3 pF and 1 ns limits are the session's
+own, tighter than sign-off's)::
+
+  routed:   setup -0.124 ns (-0.293 ns but tdo), hold -0.194 ns,
+            chain heads' scan inputs setup +0.554 / hold +0.456 ns,
+            test-mode reset removal -0.204 ns (rst_n 0.15 ns early)
+  edits:    13 SRAM input drivers made sg13g2_buf_8, 1 reset bypass delay
+            cell, 53 hold cells, no chain-head branch moved, 1 long net
+            split (a sg13g2_and4_1 driving 507 fF), no clock twin;
+            68 cells changed, 7 moved, 131 nets routed again
+  rerouted: 0 router and 0 antenna violations,
+            setup -0.124 ns (+0.554 ns but tdo), hold +0.049 ns,
+            chain heads setup +0.554 / hold +0.456 ns,
+            test-mode reset removal +0.158 ns (rst_n 0.15 ns early)
+
+=====================================  ======================  ======================
+figure                                 v1                      e2
+=====================================  ======================  ======================
+hold cells (routed database)           6,208                   1,849
+cell area after routing                895,241 um2             825,069 um2
+chain-head scan input setup, func      -1.767 ns               met
+rst_n removal in scan, fast            -0.299 ns (47 pins)     +0.265 ns
+register setup, slow                   +0.253 ns               +0.310 ns
+hold, func and bist, fast              +0.036 ns               +0.060 ns
+hold, scan, fast                       +0.084 ns               +0.044 ns
+capacitance, slew, fanout misses       1, 7, 3                 0, 0, 0
+clocks check                           pass                    pass
+tdo output setup, slow                 -0.126 ns               -0.126 ns
+=====================================  ======================  ======================
+
+Sign-off figures of e2 come from ``signoff run --only
+slack,clocks,electrical`` on e2's final database (``build/signoff/e2-open``):
+slack OPEN with only the tdo output setup failing, in all three modes;
+clocks PASS (30 of 30 items); electrical FAIL for one reason, that its
+pending row was still listed while every item passed (worst fanout 5,
+no capacitance or slew miss at any corner). The electrical row is removed
+from the pending list, and the slack row now names tdo alone. The worst
+register setup path is u_frag.commit_read_flow[1] to u_frag.backlog[63]
+(+0.310 ns); the worst hold is scan_en to u_enqueue.ctx_dout[31]/SCE in
+scan at the fast corner (+0.044 ns); rst_n's removal in scan is +0.265 ns
+at the fast corner.
+
+Hold cells by cause
+-------------------
+
+``make hold-cells`` on the routed databases with their extraction, fast
+corner, func mode (v1's column from the ninth pass):
+
+=====================================  ========  ========
+cause, func mode                       v1        e2
+=====================================  ========  ========
+scan shift path (into an SCD pin)      4,854     920
+clock skew over 0.2 ns                 584       451
+short path, skew 0.2 ns or less        331       155
+input port                             151       152
+SRAM input pin                         93        128
+no timed path                          11        13
+all                                    6,208     1,849
+=====================================  ========  ========
+
+On e2 the slack of 726 cells' chains would still meet hold without them
+at the fast corner; the slow corner was not read this way.
+
+Own checks
+----------
+
+Every own check of ``make signoff`` passed on e2's final database, netlist
+and GDS, and each check's bad input failed: scan shift through all four
+chains, the chain and scan-enable checks, the final floorplan check, the
+four-state reset check on the RTL and on the final netlist, the power
+ratios, clock-gate coverage (97.46% of 6,137 flops), the keep-out check,
+the BIST log (all nine memories PASS; with a stuck bit in bank 2, FAIL for
+bank 2 alone), the bench monitors and the fragmenter's unit bench.
+
+* ``make check-keepout``: nothing below TopMetal1 in the keep-out (1,208
+  shapes on the five top-metal layers); the finishing stage took out 160
+  fill cells beside it. The pending row is removed.
+* ``make power-ratio`` (estimates, typical corner, e2's final netlist and
+  SPEF): full load 14.532 mW, quarter load 5.698 mW (39.2%), idle
+  2.124 mW (14.6%). Both limits (40% and 15%) are met; the idle ratio is
+  0.4 points above v1's 14.2%, and neither aim (38% and 14%) is met.
+
 
 What is left
 ------------
 
-LEFT
+* ``make signoff`` from a clean checkout of this flow: the stages before
+  the clock tree came from v1's databases here, and the full sign-off run
+  on e2 (DRC, LVS, gatesim and the rest) is the run that follows this
+  record.
+* TDO output setup, -0.126 ns at the slow corner, after three attempts.
+* The power ratios' aims (14% and 38%): the ungated trunk is still the
+  largest part of idle power; gating towards the root has not been tried.
+* 726 hold cells whose chains meet hold at the fast corner without them
+  (the slow corner not read); the last hold repair keeps 0.05 ns at both
+  corners.

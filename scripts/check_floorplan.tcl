@@ -399,7 +399,7 @@ proc reaches_scan_output {net chain {depth 0}} {
 # Scan: four chains from ing_data[3:0] to eg_data[3:0], judged on the
 # latest database that has them (scan insertion comes after placement)
 set scan_path ""
-foreach stage {final eco route scan_hold hold cts dft} {
+foreach stage {final route scan_hold hold cts dft} {
   if {[file exists $flow_build/$stage.odb]} {
     set scan_path $flow_build/$stage.odb
     break

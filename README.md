@@ -11,86 +11,82 @@ forwarded-clock bus. The core runs at 102.4 MHz. The chip is one flat level,
 SRAMs, with full scan and March BIST through an IEEE 1149.1 TAP and an
 IEEE 1687 network.
 
-<img src="runs/v1.png" width="300" alt="routed design">
+<img src="runs/e2.png" width="300" alt="routed design">
 
-The final database of run v1: the macro column down the middle with the
+The final database of run e2: the macro column down the middle with the
 SRAM read capture registers in the band under each macro, the keep-out in
 the north-east corner, ingress pads on the west and egress on the east.
 
 **Status: not signed off.** RTL is frozen at commit 2ef5dd0 (see "RTL
-freeze" below). The figures below come from run v1 on commit fe8907c
-(record "Ninth back-end pass"): every flow stage from the channel relief to
-the sealed and filled GDS on 8 threads, on the databases up to placement of
-a rebuild of the previous flow whose inputs there are the same, then the
-full sign-off run with `--record` and every own check of `make signoff`,
-run beside it. Sign-off's verdict is FAIL (26 checks pass, DRC, LVS, gatesim and
-the outline goal among them), for one stale row: the clocks check passed every item (port skew and clock-pin slew are now met) but its
-pending row was still listed. With the pending list brought up to date,
-`signoff run --only slack,clocks,electrical` on the same database gives
-clocks PASS and slack and electrical OPEN. Every
-register-to-register path meets setup and hold in every mode and corner;
-the open timing items are the TDO output (-0.126 ns at the slow corner,
-after three attempts), the four scan chain heads' inputs in func and bist
-(-1.767 ns, through hold cells of the ingress data bits) and rst_n's
-removal in scan mode at the fast corner (-0.299 ns at 47 reset pins). The
-SRAM outputs' capacitance misses of full-4 are gone; one repair buffer's
-net (433 fF), 7 slew misses and 3 clock buffers with a fanout of 9 or 10
-remain. The power ratios now pass (idle 14.2%, quarter load 39.1%,
-estimates). Of the own checks only the keep-out check fails, on the well
-and implant overhang of fill cells at the keep-out's edge. Every known miss
-is listed in `signoff/pending` with its cause; the commits after fe8907c
-change only documents, run records and the pending list.
+freeze" below). The latest figures come from run e2 on commit e07ea70
+(record "Tenth back-end pass"): the flow stages from the clock tree to the
+sealed and filled GDS on 8 threads, on run v1's databases up to scan
+insertion (whose stage inputs are the same), then `signoff run --only
+slack,clocks,electrical` and the own checks of `make signoff`. On e2 the
+only timing miss left in any mode or corner is the TDO output (-0.126 ns at
+the slow corner, after three attempts): the chain heads' scan inputs and
+rst_n's removal in scan mode now meet their checks, and the clocks and
+electrical checks pass every item. The route stage now makes its ECO edits
+on the extracted wires in its own session, and its smaller hold margin
+took the hold cells from 6,208 to 1,849 and the cell area after routing
+from 895,241 to 825,069 um2. The figures of the checks that e2 has not yet
+run in full (DRC, LVS, gatesim, IR, power ratios and the rest of the full
+sign-off run) come from run v1 on commit fe8907c (record "Ninth back-end
+pass"), whose full sign-off gave 26 passing checks, DRC, LVS and gatesim
+among them. Every known miss is listed in `signoff/pending` with its cause.
+A `make signoff` from a clean checkout of the flow of e07ea70 has not been
+run yet.
 
 ## Targets
 
-Sign-off figures come from the full `signoff run` of run v1 (RTL of
-2ef5dd0, flow of commit fe8907c). Figures of the project's own checks name
-their run; power figures are estimates from a zero-delay simulation at the
-typical corner.
+Each figure names its run: e2 (flow of commit e07ea70, sign-off's slack,
+clocks and electrical checks and the own checks) or v1 (flow of commit
+fe8907c, the full sign-off run). Both have the RTL of 2ef5dd0. Power
+figures are estimates from a zero-delay simulation at the typical corner.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | every register-to-register path met in func, scan and bist at every corner: worst setup +0.253 ns (u_frag.prefetch_flow[0] to update_sequence[10], slow), worst hold +0.036 ns (fast, bank_din_q[214] to bank 3's A_DIN), scan hold +0.084 ns (fast) | sign-off | met |
-| scan inputs at the chain heads | setup in func and bist | -1.767 ns at the slow corner on 4 paths (ing_data[3] to u_ingress.frame_data[46]/SCD, through the ingress bit's hold cells) | sign-off | open |
-| reset in scan mode | removal met | -0.299 ns at the fast corner at 47 of 1,805 reset pins (rst_n to u_frag.backlog[289]) | sign-off | open |
-| TAP | 40% of TCK | tdo -0.126 ns at the slow corner in all three modes; the pads take 4.33 of the 4.70 ns, three attempts made; met up to 19.4 MHz | sign-off | open |
-| egress output delay | 8.8 ns before eg_clk, 8 pF | setup and hold met on every egress output at every corner | sign-off | met, not signed off |
+| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | e2: every path but tdo met in func, scan and bist at every corner: worst setup +0.310 ns (u_frag.commit_read_flow[1] to u_frag.backlog[63], slow), worst hold +0.060 ns in func and bist and +0.044 ns in scan (fast) | sign-off | met |
+| scan inputs at the chain heads | setup in func and bist | e2: met (v1: -1.767 ns through the ingress bit's hold cells) | sign-off | met |
+| reset in scan mode | removal met | e2: +0.265 ns at the fast corner (v1: -0.299 ns at 47 pins) | sign-off | met |
+| TAP | 40% of TCK | e2 and v1: tdo -0.126 ns at the slow corner in all three modes; the pads take 4.33 of the 4.70 ns, three attempts made; met up to 19.4 MHz | sign-off | open |
+| egress output delay | 8.8 ns before eg_clk, 8 pF | e2: setup and hold met on every egress output at every corner | sign-off | met, not signed off |
 | SPI | 10 MHz, synchronised | test=spi passes; crossings pass | bench; sign-off | closed at RTL |
-| modes | func, scan, bist | sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
+| modes | func, scan, bist | v1: sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
 | grant to segment header | at most 9 cycles | 7 | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7 | closed at RTL |
 | back-to-back 16-byte grants | no idle egress beat | 0 | `bench_egress_idle_beats` | closed at RTL |
 | line-rate burst that fits | ing_xoff never high | 0 cycles | `bench_ingress_xoff_cycles` | closed at RTL |
-| bench on the netlist | every run, BIST included | gatesim passes (24 of 24 items) | sign-off | met |
-| flops behind clock gates | at least 92% | 97.46% of 6,137 flops | `make gate-coverage` on v1's netlist | met |
+| bench on the netlist | every run, BIST included | v1: gatesim passes (24 of 24 items) | sign-off | met |
+| flops behind clock gates | at least 92% | 97.46% of 6,137 flops | `make gate-coverage` on e2's netlist | met |
 | no SRAM enabled while idle | none | wrapper assertions never fired in 12 runs | bench | closed at RTL |
-| idle and 25% load power | at most 15% and 40% of full load | idle 14.2% and 25% load 39.1% of 14.652 mW (2.087 and 5.728 mW) (estimates: typical corner, v1's final netlist and SPEF) | `make power-ratio` | met |
-| static IR drop | at most 1.6% at full-load power | 0.151% on VDD and 0.146% on VSS, six pads per rail | sign-off | met |
-| clocks | 150 ps pin slew, port skew | every item passes in every mode and corner (ing_clk port registers within 0.11 ns of each other at the clock tree stage) | sign-off | met |
-| electrical | Liberty and SDC limits | no SRAM output over its limit; 1 repair buffer at 432.9 fF against 300 fF, 7 slew misses at the slow corner (SRAM data inputs up to 0.874 ns against 0.595 ns), 3 clock buffers with a fanout of 9 or 10 | sign-off | open |
-| routing | clean | routing passes: 0 router and 0 antenna violations | sign-off | met |
-| LVS | clean | passes (27 of 27 items; SRAMs and pad cells as black boxes) | sign-off | met |
-| DRC | clean | every rule passes on v1's GDS (863 KLayout rules and density, with the keep-out cleared of fill), the SRAMs and pad cells as black boxes | sign-off | met |
-| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report, 895,241 um2 of cells after routing, among them 6,208 hold cells (4,854 on scan shift paths) | sign-off; route stage; `make hold-cells` | closed at synthesis |
+| idle and 25% load power | at most 15% and 40% of full load | e2: idle 14.6% and 25% load 39.2% of 14.532 mW (2.124 and 5.698 mW) (estimates: typical corner, e2's final netlist and SPEF; v1: 14.2% and 39.1%) | `make power-ratio` | met |
+| static IR drop | at most 1.6% at full-load power | v1: 0.151% on VDD and 0.146% on VSS, six pads per rail | sign-off | met |
+| clocks | 150 ps pin slew, port skew | e2: every item passes in every mode and corner (30 of 30) | sign-off | met |
+| electrical | Liberty and SDC limits | e2: no capacitance, slew or fanout miss at any corner (worst fanout 5); the check reports FAIL only while its pending row was listed, now removed | sign-off | met |
+| routing | clean | v1: routing passes: 0 router and 0 antenna violations (e2's route stage: 0 and 0) | sign-off | met |
+| LVS | clean | v1: passes (27 of 27 items; SRAMs and pad cells as black boxes) | sign-off | met |
+| DRC | clean | v1: every rule passes on its GDS (863 KLayout rules and density, with the keep-out cleared of fill), the SRAMs and pad cells as black boxes | sign-off | met |
+| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report; e2: 825,069 um2 of cells after routing, among them 1,849 hold cells (v1: 895,241 um2 and 6,208) | sign-off; route stage | closed at synthesis |
 | die | 1.4 tall to wide, 53% start, at most 7,082,101 um2 | 2249 x 3149 um (7.08 mm2), core 1528.80 x 2422.98 um | floorplan stage; sign-off goals | closed at RTL freeze |
-| keep-out | 300 x 300 um north-east, top metals only | no cells, rows or Metal1 to Metal5 shapes in v1's database and no fill below TopMetal1 in its GDS; 159 pSD and 79 NWell shapes of fill cells at its west edge reach 0.55 um into it | `make check-final`, `make check-keepout` | open |
+| keep-out | 300 x 300 um north-east, top metals only | e2: no cells, rows or Metal1 to Metal5 shapes in the database, and nothing below TopMetal1 in the GDS (160 fill cells beside it taken out by finishing) | `make check-final`, `make check-keepout` | met |
 | pads | 73, by side | 73 on their sides | floorplan check | closed at placement |
-| full scan | four chains on the data pads | 1507, 1506, 1506, 1506 flops; shift simulation passes on v1's final netlist and fails with a cut chain | `make scan-shift` | met |
-| memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL and in gatesim; on v1's final netlist all nine memories read PASS, and with a stuck bit in bank 2 only bank 2 reads FAIL | bench; sign-off; `make bist-log` | met |
-| four-state reset | no control output unknown | 8 outputs known over 2,000 cycles in Icarus on the RTL and on v1's final netlist; fails without a reset | `make xcheck`, `make xcheck-netlist` | met |
-| seal ring and fill | present | seal ring, metal fill and our own Activ and GatPoly fill in v1's GDS | finish stage | met |
+| full scan | four chains on the data pads | 1507, 1506, 1506, 1506 flops; shift simulation passes on e2's final netlist and fails with a cut chain | `make scan-shift` | met |
+| memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL and in gatesim; on e2's final netlist all nine memories read PASS, and with a stuck bit in bank 2 only bank 2 reads FAIL | bench; sign-off; `make bist-log` | met |
+| four-state reset | no control output unknown | 8 outputs known over 2,000 cycles in Icarus on the RTL and on e2's final netlist; fails without a reset | `make xcheck`, `make xcheck-netlist` | met |
+| seal ring and fill | present | seal ring, metal fill and our own Activ and GatPoly fill in e2's GDS | finish stage | met |
 
 ## Worst paths
 
-From sign-off of run v1, slow corner unless noted.
+From `signoff run --only slack,clocks,electrical` on run e2's final
+database, slow corner unless noted.
 
 | check | slack | path |
 |---|---|---|
-| setup, func and bist | -1.767 ns | ing_data[3] through 11 hold cells and 4 chain-head delay cells to u_ingress.frame_data[46]/SCD |
-| removal, scan, fast | -0.299 ns | rst_n to u_frag.backlog[289]/RESET_B |
 | output setup, tdo, every mode | -0.126 ns | tck pad, the TDO register's clock to output, tdo pad into 3 pF |
-| setup, register to register | +0.253 ns | u_frag.prefetch_flow[0] to u_frag.update_sequence[10] |
-| hold, func and bist, fast | +0.036 ns | u_banks.bank_din_q[214] to bank 3's A_DIN |
-| hold, scan, fast | +0.084 ns | u_banks.free_ren_q to u_enqueue.walk_state[2] |
+| setup, register to register | +0.310 ns | u_frag.commit_read_flow[1] to u_frag.backlog[63] |
+| hold, func and bist, fast | +0.060 ns | u_spi.address_ready to u_spi.read_shift[0] |
+| hold, scan, fast | +0.044 ns | scan_en to u_enqueue.ctx_dout[31]/SCE |
+| removal, scan, fast | +0.265 ns | rst_n to u_clkrst.u_core_rst.stage1/RESET_B |
 
 ## RTL freeze
 
@@ -119,7 +115,7 @@ failure. It took 13 minutes on 8 threads on a clean clone of fe8907c.
 
 Other targets: `make bench` and `make bench-bad` (the testbench runs alone,
 and its RTL monitors on faulty copies), the flow stages
-`make synth floorplan pdn place spread dft cts hold scan_hold route eco finish`,
+`make synth floorplan pdn place spread dft cts hold scan_hold route finish`,
 `make model` (the Murphi models), `make latency`, `make unit-frag`,
 `make checks` and `make checks-bad` (the four-state reset check, the power
 ratios and clock-gate coverage, and their seen failures), `make xcheck-netlist`,
@@ -132,7 +128,9 @@ and fails if any step failed. On run full-4 (8 threads, commit 41c15af) it
 took 313 minutes: the stages 3 h 16 min (route 89 min, ECO 53, finishing
 26), the sign-off run 91 min with 8 jobs, DRC most of it, and the own checks
 24 min. On run v1 the stages from the channel relief on took 3 h 12 min
-(route 93 min, ECO 48, finishing 29).
+(route 93 min, ECO 48, finishing 29). The ECO stage is now part of the
+route stage, which took 66 minutes on run e2, its ECO edits and their
+reroute included.
 
 ## Hand-off views
 
