@@ -170,6 +170,21 @@ all                                    6,208     1,849
 On e2 the slack of 726 cells' chains would still meet hold without them
 at the fast corner; the slow corner was not read this way.
 
+Full sign-off run of e2
+-----------------------
+
+``signoff run`` (8 jobs, without ``--record``) on e2's final database and
+GDS, ``build/signoff/e2-full``: verdict FAIL, 28 checks pass, among them
+DRC (863 KLayout rules and density, 3,909 s), LVS (27 of 27), gatesim
+(24 of 24), routing, antenna, IR drop (0.163% on VDD, 0.147% on VSS),
+power, mutants (90%), crossings, sdc, clocks and electrical; slack is OPEN
+with the tdo output setup alone under its pending row; and the record check
+fails on 4 of 18 items, because ``runs/signoff.csv`` holds v1's recorded
+figures and e2's lie outside their tolerances (setup -0.126 against
+-1.767 ns, hold +0.044 against -0.299 ns, cell area 825,070 against
+895,240 um2, 1,640 against 1,660 excepted endpoints). Recording belongs to
+the ``make signoff`` run from a clean checkout.
+
 Own checks
 ----------
 
@@ -193,10 +208,8 @@ bank 2 alone), the bench monitors and the fragmenter's unit bench.
 What is left
 ------------
 
-* ``make signoff`` from a clean checkout of this flow: the stages before
-  the clock tree came from v1's databases here, and the full sign-off run
-  on e2 (DRC, LVS, gatesim and the rest) is the run that follows this
-  record.
+* ``make signoff`` from a clean checkout of this flow, with ``--record``:
+  the stages before the clock tree came from v1's databases here.
 * TDO output setup, -0.126 ns at the slow corner, after three attempts.
 * The power ratios' aims (14% and 38%): the ungated trunk is still the
   largest part of idle power; gating towards the root has not been tried.

@@ -464,12 +464,12 @@ and extraction. A record of each deciding run is in this folder.
      - Ninth back-end pass
    * - e2
      - 2ef5dd0, flow of e07ea70 from the clock tree on, v1's databases before it, 8 threads
-     - route with its ECO edits, finishing; ``signoff run --only slack,clocks,electrical``, own checks
+     - route with its ECO edits, finishing; full ``signoff run`` (no ``--record``), own checks
      - -0.126 (sign-off, tdo only; registers +0.310)
      - -0.124 (flow extraction)
      - +0.044 (scan, fast; func +0.060)
      - 0
-     - not run on e2 (v1: every rule passes)
+     - every rule passes; LVS passes
      - 825,069
      - 1,849
      - Tenth back-end pass

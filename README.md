@@ -18,31 +18,30 @@ SRAM read capture registers in the band under each macro, the keep-out in
 the north-east corner, ingress pads on the west and egress on the east.
 
 **Status: not signed off.** RTL is frozen at commit 2ef5dd0 (see "RTL
-freeze" below). The latest figures come from run e2 on commit e07ea70
-(record "Tenth back-end pass"): the flow stages from the clock tree to the
-sealed and filled GDS on 8 threads, on run v1's databases up to scan
-insertion (whose stage inputs are the same), then `signoff run --only
-slack,clocks,electrical` and the own checks of `make signoff`. On e2 the
-only timing miss left in any mode or corner is the TDO output (-0.126 ns at
-the slow corner, after three attempts): the chain heads' scan inputs and
-rst_n's removal in scan mode now meet their checks, and the clocks and
-electrical checks pass every item. The route stage now makes its ECO edits
-on the extracted wires in its own session, and its smaller hold margin
-took the hold cells from 6,208 to 1,849 and the cell area after routing
-from 895,241 to 825,069 um2. The figures of the checks that e2 has not yet
-run in full (DRC, LVS, gatesim, IR, power ratios and the rest of the full
-sign-off run) come from run v1 on commit fe8907c (record "Ninth back-end
-pass"), whose full sign-off gave 26 passing checks, DRC, LVS and gatesim
-among them. Every known miss is listed in `signoff/pending` with its cause.
-A `make signoff` from a clean checkout of the flow of e07ea70 has not been
-run yet.
+freeze" below). The figures come from run e2 on commit e07ea70 (record
+"Tenth back-end pass"): the flow stages from the clock tree to the sealed
+and filled GDS on 8 threads, on run v1's databases up to scan insertion
+(whose stage inputs are the same), then the full `signoff run` (without
+`--record`) and every own check of `make signoff`. Sign-off's verdict is
+FAIL: 28 checks pass (DRC with 863 KLayout rules and density, LVS, gatesim,
+routing, antenna, IR, power, clocks and electrical among them); slack is
+OPEN on the TDO output alone (-0.126 ns at the slow corner, after three
+attempts, the one row in `signoff/pending`); and the record check fails
+because `runs/signoff.csv` still holds run v1's recorded figures, which
+e2's differ from (setup -0.126 against -1.767 ns, hold +0.044 against
+-0.299 ns, cell area 825,070 against 895,240 um2). Every own check passes,
+the keep-out check included. The route stage now makes its ECO edits on
+the extracted wires in its own session, and its smaller hold margin took
+the hold cells from 6,208 to 1,849. A `make signoff` from a clean checkout
+of this flow, with `--record`, has not been run yet; the design is not
+signed off while the TDO row stands.
 
 ## Targets
 
-Each figure names its run: e2 (flow of commit e07ea70, sign-off's slack,
-clocks and electrical checks and the own checks) or v1 (flow of commit
-fe8907c, the full sign-off run). Both have the RTL of 2ef5dd0. Power
-figures are estimates from a zero-delay simulation at the typical corner.
+Figures come from run e2 (flow of commit e07ea70, RTL of 2ef5dd0): its
+full sign-off run and its own checks; a few rows also give run v1's figure
+for comparison. Power figures are estimates from a zero-delay simulation at
+the typical corner.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -52,20 +51,20 @@ figures are estimates from a zero-delay simulation at the typical corner.
 | TAP | 40% of TCK | e2 and v1: tdo -0.126 ns at the slow corner in all three modes; the pads take 4.33 of the 4.70 ns, three attempts made; met up to 19.4 MHz | sign-off | open |
 | egress output delay | 8.8 ns before eg_clk, 8 pF | e2: setup and hold met on every egress output at every corner | sign-off | met, not signed off |
 | SPI | 10 MHz, synchronised | test=spi passes; crossings pass | bench; sign-off | closed at RTL |
-| modes | func, scan, bist | v1: sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
+| modes | func, scan, bist | e2: sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
 | grant to segment header | at most 9 cycles | 7 | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7 | closed at RTL |
 | back-to-back 16-byte grants | no idle egress beat | 0 | `bench_egress_idle_beats` | closed at RTL |
 | line-rate burst that fits | ing_xoff never high | 0 cycles | `bench_ingress_xoff_cycles` | closed at RTL |
-| bench on the netlist | every run, BIST included | v1: gatesim passes (24 of 24 items) | sign-off | met |
+| bench on the netlist | every run, BIST included | e2: gatesim passes (24 of 24 items) | sign-off | met |
 | flops behind clock gates | at least 92% | 97.46% of 6,137 flops | `make gate-coverage` on e2's netlist | met |
 | no SRAM enabled while idle | none | wrapper assertions never fired in 12 runs | bench | closed at RTL |
 | idle and 25% load power | at most 15% and 40% of full load | e2: idle 14.6% and 25% load 39.2% of 14.532 mW (2.124 and 5.698 mW) (estimates: typical corner, e2's final netlist and SPEF; v1: 14.2% and 39.1%) | `make power-ratio` | met |
-| static IR drop | at most 1.6% at full-load power | v1: 0.151% on VDD and 0.146% on VSS, six pads per rail | sign-off | met |
+| static IR drop | at most 1.6% at full-load power | e2: 0.163% on VDD and 0.147% on VSS, six pads per rail | sign-off | met |
 | clocks | 150 ps pin slew, port skew | e2: every item passes in every mode and corner (30 of 30) | sign-off | met |
 | electrical | Liberty and SDC limits | e2: no capacitance, slew or fanout miss at any corner (worst fanout 5); the check reports FAIL only while its pending row was listed, now removed | sign-off | met |
-| routing | clean | v1: routing passes: 0 router and 0 antenna violations (e2's route stage: 0 and 0) | sign-off | met |
-| LVS | clean | v1: passes (27 of 27 items; SRAMs and pad cells as black boxes) | sign-off | met |
-| DRC | clean | v1: every rule passes on its GDS (863 KLayout rules and density, with the keep-out cleared of fill), the SRAMs and pad cells as black boxes | sign-off | met |
+| routing | clean | e2: routing and antenna pass: 0 open nets, 0 violations, 0 antenna violations | sign-off | met |
+| LVS | clean | e2: passes (27 of 27 items; SRAMs and pad cells as black boxes) | sign-off | met |
+| DRC | clean | e2: every rule passes on its GDS (863 KLayout rules and density, with the keep-out cleared of fill), the SRAMs and pad cells as black boxes | sign-off | met |
 | size | about 30,000 instances | 28,375 synthesized cells by the synthesis report; e2: 825,069 um2 of cells after routing, among them 1,849 hold cells (v1: 895,241 um2 and 6,208) | sign-off; route stage | closed at synthesis |
 | die | 1.4 tall to wide, 53% start, at most 7,082,101 um2 | 2249 x 3149 um (7.08 mm2), core 1528.80 x 2422.98 um | floorplan stage; sign-off goals | closed at RTL freeze |
 | keep-out | 300 x 300 um north-east, top metals only | e2: no cells, rows or Metal1 to Metal5 shapes in the database, and nothing below TopMetal1 in the GDS (160 fill cells beside it taken out by finishing) | `make check-final`, `make check-keepout` | met |
@@ -77,8 +76,7 @@ figures are estimates from a zero-delay simulation at the typical corner.
 
 ## Worst paths
 
-From `signoff run --only slack,clocks,electrical` on run e2's final
-database, slow corner unless noted.
+From the full sign-off run of run e2, slow corner unless noted.
 
 | check | slack | path |
 |---|---|---|
