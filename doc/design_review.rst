@@ -293,8 +293,8 @@ flow, not the plan, had caused. Each was taken to where it arose.
      - The finishing stage removes and keeps fill out of it (commit
        880b721), and takes out the fill cells within 1 um of it, whose
        NWell and pSD reached 0.24 um inside (commit e07ea70).
-     - run v1: ``make check-keepout`` failed on 2 layers; run e2: see the
-       record "Tenth back-end pass"
+     - run v1: ``make check-keepout`` failed on 2 layers; runs e2 and r1
+       pass it (records "Tenth back-end pass" and "Release 1.0")
    * - C5
      - medium
      - The hold and route stages cut the scan inputs' paths to the chain
@@ -306,7 +306,7 @@ flow, not the plan, had caused. Each was taken to where it arose.
        head target falls from 1.0 to 0.3 ns; the route stage's ECO edits
        move a head's branch along the shared chain if the extraction still
        shows a miss (commit e07ea70).
-     - run e2, record "Tenth back-end pass"
+     - runs e2 and r1, records "Tenth back-end pass" and "Release 1.0"
    * - C6
      - medium
      - rst_n reaches the flops through the reset bypass in scan mode, and
@@ -315,7 +315,7 @@ flow, not the plan, had caused. Each was taken to where it arose.
      - The route stage's ECO edits time it with test_mode at 1 on the
        extraction and put delay cells ahead of the bypass mux's test input
        (commit e07ea70).
-     - run e2, record "Tenth back-end pass"
+     - runs e2 and r1, records "Tenth back-end pass" and "Release 1.0"
    * - C7
      - low
      - The route stage repaired hold with 0.2 ns of margin at both corners
@@ -323,11 +323,11 @@ flow, not the plan, had caused. Each was taken to where it arose.
        scan shift paths that met hold without them.
      - 0.05 ns at global route and the last hold repair on the extraction,
        in the route stage's ECO edits (commit e07ea70).
-     - run e2, record "Tenth back-end pass"
+     - runs e2 and r1, records "Tenth back-end pass" and "Release 1.0"
    * - C8
      - low
      - The tree stage's far-sink twins came after its fanout twins, and
        left three clock buffers with 9 or 10 sinks on v1.
      - Fanout twins again after the far-sink twins, in rounds (commit
        e07ea70).
-     - run e2, record "Tenth back-end pass"
+     - runs e2 and r1, records "Tenth back-end pass" and "Release 1.0"

@@ -7,6 +7,12 @@ notes give what the chip team needs to bond it, put it on a board, bring it up
 and test it. The ports, message formats and registers are specified in the
 Skagit-QM interface, and the design behind them in the Skagit-QM specification.
 
+The figures in these notes come from release 1.0 (run r1, a clean build of
+commit d25c1c1) unless a table names another run. Release 1.0 is not signed
+off: the TDO output misses its setup budget at the slow corner (see "TDO
+timing"), and "What was not checked" at the end lists what its sign-off
+leaves out.
+
 Supplies and pads
 -----------------
 
@@ -137,10 +143,10 @@ pins (minimum, maximum and mean, with the SRAM clock pins apart) and the
 skew, which is the latest less the earliest insertion delay. For the egress
 it gives the rise of eg_clk at its pin against the change of every eg_data
 bit at its pin, both from the same edge of eg_clk_div. The table below is
-that report on the final database of run v1 (commit fe8907c), which is not a
-release.
+that report on the final database of run r1, the release 1.0 run (commit
+d25c1c1).
 
-.. list-table:: Insertion delay at the registers (run v1, commit fe8907c)
+.. list-table:: Insertion delay at the registers (run r1, release 1.0, commit d25c1c1)
    :header-rows: 1
    :widths: 10 8 18 8 10 10 10 10
 
@@ -156,215 +162,284 @@ release.
      - slow
      - clk_core
      - 5123
-     - 2.687
-     - 3.838
-     - 3.494
-     - 1.151
+     - 2.771
+     - 4.149
+     - 3.532
+     - 1.378
    * - func
      - slow
      - clk_core (SRAMs)
      - 10
-     - 2.648
-     - 3.147
-     - 2.870
-     - 0.499
+     - 2.674
+     - 3.471
+     - 2.941
+     - 0.797
    * - func
      - slow
      - ing_clk
      - 882
-     - 3.953
-     - 4.802
-     - 4.641
-     - 0.850
+     - 3.944
+     - 4.788
+     - 4.629
+     - 0.844
    * - func
      - slow
      - tck
      - 112
-     - 0.897
+     - 0.898
      - 1.172
-     - 0.908
-     - 0.275
+     - 0.909
+     - 0.274
    * - func
      - slow
      - eg_clk_div
      - 20
-     - 4.559
-     - 5.121
-     - 5.064
-     - 0.563
+     - 4.624
+     - 5.174
+     - 5.117
+     - 0.550
    * - func
      - fast
      - clk_core
      - 5123
-     - 1.339
-     - 1.994
-     - 1.694
-     - 0.654
+     - 1.344
+     - 2.248
+     - 1.721
+     - 0.904
    * - func
      - fast
      - clk_core (SRAMs)
      - 10
-     - 1.275
-     - 1.688
-     - 1.433
-     - 0.414
+     - 1.287
+     - 1.948
+     - 1.488
+     - 0.660
    * - func
      - fast
      - ing_clk
      - 882
-     - 1.700
+     - 1.697
      - 2.106
-     - 2.031
-     - 0.406
+     - 2.027
+     - 0.408
    * - func
      - fast
      - tck
      - 112
-     - 0.385
+     - 0.386
      - 0.484
      - 0.391
-     - 0.099
+     - 0.098
    * - func
      - fast
      - eg_clk_div
      - 20
-     - 2.091
-     - 2.358
-     - 2.329
-     - 0.267
+     - 2.122
+     - 2.384
+     - 2.355
+     - 0.262
    * - scan
      - slow
      - clk_core
      - 6025
-     - 2.687
-     - 4.612
-     - 3.633
-     - 1.925
+     - 2.771
+     - 4.723
+     - 3.682
+     - 1.952
    * - scan
      - slow
      - clk_core (SRAMs)
      - 10
-     - 2.648
-     - 3.147
-     - 2.870
-     - 0.499
+     - 2.674
+     - 3.471
+     - 2.941
+     - 0.797
    * - scan
      - slow
      - tck
      - 112
-     - 0.897
+     - 0.898
      - 1.172
-     - 0.908
-     - 0.275
+     - 0.909
+     - 0.274
    * - scan
      - fast
      - clk_core
      - 6025
-     - 1.339
-     - 2.242
-     - 1.763
-     - 0.902
+     - 1.344
+     - 2.341
+     - 1.800
+     - 0.998
    * - scan
      - fast
      - clk_core (SRAMs)
      - 10
-     - 1.275
-     - 1.688
-     - 1.433
-     - 0.414
+     - 1.287
+     - 1.948
+     - 1.488
+     - 0.660
    * - scan
      - fast
      - tck
      - 112
-     - 0.385
+     - 0.386
      - 0.484
      - 0.391
-     - 0.099
+     - 0.098
    * - bist
      - slow
      - clk_core
      - 5123
-     - 2.687
-     - 3.838
-     - 3.494
-     - 1.151
+     - 2.771
+     - 4.149
+     - 3.532
+     - 1.378
    * - bist
      - slow
      - clk_core (SRAMs)
      - 10
-     - 2.648
-     - 3.147
-     - 2.870
-     - 0.499
+     - 2.674
+     - 3.471
+     - 2.941
+     - 0.797
    * - bist
      - slow
      - ing_clk
      - 882
-     - 3.953
-     - 4.802
-     - 4.641
-     - 0.850
+     - 3.944
+     - 4.788
+     - 4.629
+     - 0.844
    * - bist
      - slow
      - tck
      - 112
-     - 0.897
+     - 0.898
      - 1.172
-     - 0.908
-     - 0.275
+     - 0.909
+     - 0.274
    * - bist
      - slow
      - eg_clk_div
      - 20
-     - 4.559
-     - 5.121
-     - 5.064
-     - 0.563
+     - 4.624
+     - 5.174
+     - 5.117
+     - 0.550
    * - bist
      - fast
      - clk_core
      - 5123
-     - 1.339
-     - 1.994
-     - 1.694
-     - 0.654
+     - 1.344
+     - 2.248
+     - 1.721
+     - 0.904
    * - bist
      - fast
      - clk_core (SRAMs)
      - 10
-     - 1.275
-     - 1.688
-     - 1.433
-     - 0.414
+     - 1.287
+     - 1.948
+     - 1.488
+     - 0.660
    * - bist
      - fast
      - ing_clk
      - 882
-     - 1.700
+     - 1.697
      - 2.106
-     - 2.031
-     - 0.406
+     - 2.027
+     - 0.408
    * - bist
      - fast
      - tck
      - 112
-     - 0.385
+     - 0.386
      - 0.484
      - 0.391
-     - 0.099
+     - 0.098
    * - bist
      - fast
      - eg_clk_div
      - 20
-     - 2.091
-     - 2.358
-     - 2.329
-     - 0.267
+     - 2.122
+     - 2.384
+     - 2.355
+     - 0.262
 
 The rows run over func, scan and bist, the slow and fast corners and the five
 clocks. scan has no ing_clk and no eg_clk_div, and eg_clk has no register of
 its own. The TDO register has its own branch from the tck pad (see "TDO
 timing" below), and its insertion delay counts from the falling edge of TCK.
+
+The egress part of the same report gives, from the rising edge of eg_clk_div
+(clk_core in scan), the arrival of eg_clk at its pin, early and late, the
+earliest early and the latest late arrival of any eg_data bit at its pin,
+and the data's change after eg_clk: the earliest data less the latest
+clock, and the latest data less the earliest clock. A PHY that samples on
+the next rising edge of eg_clk sees the data settle this long after the
+edge that launched it.
+
+.. list-table:: eg_clk against eg_data at the pins (run r1, release 1.0)
+   :header-rows: 1
+   :widths: 10 8 12 12 12 12 12 12
+
+   * - mode
+     - corner
+     - eg_clk min (ns)
+     - eg_clk max (ns)
+     - data min (ns)
+     - data max (ns)
+     - change after eg_clk, min (ns)
+     - change after eg_clk, max (ns)
+   * - func
+     - slow
+     - 7.699
+     - 8.628
+     - 9.281
+     - 11.703
+     - 0.653
+     - 4.004
+   * - func
+     - fast
+     - 3.421
+     - 3.839
+     - 3.875
+     - 5.145
+     - 0.036
+     - 1.724
+   * - scan
+     - slow
+     - 6.085
+     - 6.829
+     - 7.667
+     - 10.501
+     - 0.838
+     - 4.416
+   * - scan
+     - fast
+     - 2.736
+     - 3.076
+     - 3.190
+     - 4.676
+     - 0.114
+     - 1.940
+   * - bist
+     - slow
+     - 7.699
+     - 8.628
+     - 9.281
+     - 11.703
+     - 0.653
+     - 4.004
+   * - bist
+     - fast
+     - 3.421
+     - 3.839
+     - 3.875
+     - 5.145
+     - 0.036
+     - 1.724
 
 TDO timing
 ----------
@@ -376,12 +451,12 @@ which leaves the chip 0.1 T - 0.3 ns for the falling edge through the tck
 pad, the TDO register's clock to output and the tdo pad into 3 pF (4.70 ns
 at 20 MHz).
 
-On run full-4 that path takes 4.83 ns at the slow corner with the SDC's
+On runs full-4, v1 and r1 that path takes 4.83 ns at the slow corner with the SDC's
 derates. It meets the 40% budget when 0.1 T - 0.3 ns is at least 4.83 ns,
 that is for a period of at least 51.3 ns, so the highest TCK at which TDO
 meets its budget at the slow corner is 19.4 MHz (rounded down). At 20 MHz
-TDO is 0.13 ns late at the slow corner. On run v1 it has 1.79 ns of slack at
-the typical corner and 2.71 ns at the fast corner.
+TDO is 0.13 ns late at the slow corner. On run r1, the release 1.0 run, it
+has 1.79 ns of slack at the typical corner and 2.71 ns at the fast corner.
 
 .. list-table:: TDO at 20 MHz, func mode
    :header-rows: 1
@@ -392,13 +467,13 @@ the typical corner and 2.71 ns at the fast corner.
      - run
    * - slow
      - -0.126
-     - full-4 and v1
+     - r1 (full-4 and v1 the same)
    * - typical
      - +1.788
-     - v1
+     - r1 (v1 the same)
    * - fast
      - +2.710
-     - v1
+     - r1 (v1 the same)
 
 Reset and bring-up
 ------------------
@@ -660,10 +735,10 @@ the board loads of "Board loads" above. The figures are estimates, because
 the activity comes from a simulation without timing, which counts no
 glitches. The kit has slow views of all four SRAMs, so no figure rests on a
 typical-only SRAM model. The table comes from ``make power-report`` on the
-final netlist and extraction of run v1 (commit fe8907c, not a release), each
-run over its window of 12 to 32 us of simulated time.
+final netlist and extraction of run r1, the release 1.0 run (commit
+d25c1c1), each run over its window of 12 to 32 us of simulated time.
 
-.. list-table:: Power by workload (run v1, estimates)
+.. list-table:: Power by workload (run r1, estimates)
    :header-rows: 1
    :widths: 14 10 12 12 12 12 14 14
 
@@ -677,51 +752,51 @@ run over its window of 12 to 32 us of simulated time.
      - IOVDD total (mW)
    * - full_load
      - typical
-     - 14.569
+     - 14.450
      - 0.856
      - 0.050
      - 21.979
-     - 15.475
+     - 15.356
      - 21.979
-   * - full_load
-     - slow
-     - 11.848
-     - 0.730
-     - 0.039
-     - 18.037
-     - 12.618
-     - 18.037
    * - load25
      - typical
-     - 5.693
+     - 5.663
      - 0.128
      - 0.046
      - 9.602
-     - 5.867
+     - 5.837
      - 9.602
-   * - load25
-     - slow
-     - 4.643
-     - 0.129
-     - 0.036
-     - 7.880
-     - 4.809
-     - 7.880
    * - idle
      - typical
-     - 2.067
+     - 2.105
      - 0.004
      - 0.018
      - 5.247
-     - 2.089
+     - 2.127
      - 5.247
+   * - full_load
+     - slow
+     - 11.750
+     - 0.730
+     - 0.039
+     - 18.037
+     - 12.519
+     - 18.037
+   * - load25
+     - slow
+     - 4.615
+     - 0.129
+     - 0.036
+     - 7.880
+     - 4.780
+     - 7.880
    * - idle
      - slow
-     - 1.688
+     - 1.712
      - 0.025
      - 0.014
      - 4.306
-     - 1.728
+     - 1.751
      - 4.306
 
 Idle power is split further into groups of cells, at both corners. The clock
@@ -731,7 +806,7 @@ source, the gated branches are the tree cells below a gate, and the SRAM
 clock buffers are the tree buffers that drive an SRAM clock pin, whether
 gated or not.
 
-.. list-table:: Idle power by group (run v1, estimates)
+.. list-table:: Idle power by group (run r1, estimates)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -741,14 +816,14 @@ gated or not.
      - slow (mW)
    * - ungated clock trunk
      - 140
-     - 1.759
-     - 1.389
+     - 1.800
+     - 1.422
    * - clock gates
      - 597
-     - 0.091
-     - 0.067
+     - 0.092
+     - 0.068
    * - gated clock branches
-     - 2733
+     - 2736
      - 0.000
      - 0.000
    * - SRAM clock buffers
@@ -757,16 +832,16 @@ gated or not.
      - 0.000
    * - ungated registers
      - 156
-     - 0.194
-     - 0.155
+     - 0.195
+     - 0.156
    * - leakage, every cell
      - 
-     - 0.019
-     - 0.095
+     - 0.017
+     - 0.087
    * - other standard cells
      - 
-     - 0.008
-     - 0.007
+     - 0.005
+     - 0.005
    * - SRAMs
      - 9
      - 0.000
@@ -849,7 +924,40 @@ the kit's density rules (for example at least 25% of Activ and of Metal1 in
 any 800 by 800 um window, AFil.g2 and M1Fil.h). The empty area alone is 14%
 of such a window. DRC and LVS are then run again on the merged GDS.
 
-With the estimated outline (core 1.55 by 2.45 mm inside a 2.27 by 3.17 mm die)
-the area spans 1,610 to 1,910 um in x and 2,510 to 2,810 um in y from the die's
-south-west corner. The outline is fixed at RTL freeze, and the LEF gives the
-final position.
+In the final database of release 1.0 (core 1528.8 by 2422.98 um inside a
+2249 by 3149 um die) the area spans 1,588.8 to 1,888.8 um in x and 2,485.86
+to 2,785.86 um in y from the die's south-west corner. The outline is fixed
+at RTL freeze.
+
+What was not checked
+--------------------
+
+These notes and release 1.0 rest on the sign-off run and the project's own
+checks of run r1. Left out of them, or judged only in part:
+
+* TDO output setup at the slow corner with a 20 MHz TCK: it misses by
+  0.126 ns, and the release is not signed off while it stands. TCK at
+  19.4 MHz or below meets it.
+* Extraction: the kit's OpenRCX rules are nominal only. Sign-off takes the
+  slow corner's RC as the nominal capacitance times 1.12 and the fast one's
+  as times 0.88, and the three SPEF views are one extraction.
+* SRAMs, I/O cells and bond pads are black boxes in DRC and LVS: their
+  insides are the kit's. 903 markers where a bond pad meets its I/O cell
+  (Pad.fR on Metal2 to TopMetal2) lie inside those black boxes and are not
+  counted. The inputs of sg13g2_IOPadOut16mA and the bond pads have no
+  antenna gate area in their LEF and are not checked for antennas.
+* Power and IR drop are estimates: activity from zero-delay simulations
+  (no glitch power), static drop with ideal supplies at the pads, the pads'
+  own current left out, and IOVDD and IOVSS not analysed.
+* Noise, crosstalk, electromigration and dynamic IR drop were not analysed,
+  and no statistical (Monte Carlo) timing was run.
+* Equivalence of the final netlist to the RTL is a proof for all but 3 of
+  20,613 compare points (u_frag.u_reader.cursor_offset[2:0]), which rest on
+  20,000 random cycles; it compares with scan_en at 0, and eg_data[3:0]
+  (the scan outputs) are not compared.
+* Scan: shift through all four chains is simulated on the final netlist; no
+  ATPG pattern set or fault coverage figure is given.
+* Five mutants of the RTL survive the benches, with their reasons in the
+  testbench notes.
+* The process monitor and thermal sensor are not in the GDS; DRC, density
+  and LVS must be run again on the merged layout.

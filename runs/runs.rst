@@ -473,3 +473,14 @@ and extraction. A record of each deciding run is in this folder.
      - 825,069
      - 1,849
      - Tenth back-end pass
+   * - r1
+     - 2ef5dd0, ``make signoff`` from a clean checkout of d25c1c1 (release 1.0), 8 threads
+     - every stage, full ``signoff run`` with ``--record``, ``--release`` run, own checks
+     - -0.126 (sign-off, tdo only; registers +0.310)
+     - -0.124 (flow extraction)
+     - +0.044 (scan, fast; func +0.060)
+     - 0
+     - every rule passes; LVS passes
+     - 825,069
+     - 1,849
+     - Release 1.0

@@ -13,70 +13,69 @@ IEEE 1687 network.
 
 <img src="runs/e2.png" width="300" alt="routed design">
 
-The final database of run e2: the macro column down the middle with the
-SRAM read capture registers in the band under each macro, the keep-out in
-the north-east corner, ingress pads on the west and egress on the east.
+The final database of release 1.0 (run r1, whose layout picture is
+byte-for-byte run e2's): the macro column down the middle with the SRAM
+read capture registers in the band under each macro, the keep-out in the
+north-east corner, ingress pads on the west and egress on the east.
 
-**Status: not signed off.** RTL is frozen at commit 2ef5dd0 (see "RTL
-freeze" below). The figures come from run e2 on commit e07ea70 (record
-"Tenth back-end pass"): the flow stages from the clock tree to the sealed
-and filled GDS on 8 threads, on run v1's databases up to scan insertion
-(whose stage inputs are the same), then the full `signoff run` (without
-`--record`) and every own check of `make signoff`. Sign-off's verdict is
-FAIL: 28 checks pass (DRC with 863 KLayout rules and density, LVS, gatesim,
-routing, antenna, IR, power, clocks and electrical among them); slack is
-OPEN on the TDO output alone (-0.126 ns at the slow corner, after three
-attempts, the one row in `signoff/pending`); and the record check fails
-because `runs/signoff.csv` still holds run v1's recorded figures, which
-e2's differ from (setup -0.126 against -1.767 ns, hold +0.044 against
--0.299 ns, cell area 825,070 against 895,240 um2). Every own check passes,
-the keep-out check included. The route stage now makes its ECO edits on
-the extracted wires in its own session, and its smaller hold margin took
-the hold cells from 6,208 to 1,849. A `make signoff` from a clean checkout
-of this flow, with `--record`, has not been run yet; the design is not
-signed off while the TDO row stands.
+**Status: release 1.0, not signed off.** Release 1.0 is commit d25c1c1
+(tag `v1.0` names the commit that records it, whose design, flow and
+sign-off files are d25c1c1's). RTL is frozen at commit 2ef5dd0 (see "RTL
+freeze" below). The figures come from run r1: `make signoff` on 8 threads
+from a clean checkout of d25c1c1 into an empty build folder, then
+`signoff run --release`, `make handoff`, `make power-report` and
+`make clock-report` on its build (record "Release 1.0" in `runs/`).
+`make signoff`'s sign-off run, with `--record`, gave **SIGNOFF OPEN**:
+28 checks pass (DRC with 863 KLayout rules and density, LVS, gatesim,
+routing, antenna, IR, power, clocks and electrical among them) and slack
+is open on the TDO output alone (-0.126 ns at the slow corner in every
+mode, after three attempts), the one row in `signoff/pending`. The
+release run gave **SIGNOFF FAIL** on that row alone, since the release
+bars allow nothing open. Every own check of `make signoff` passed. The
+design is not signed off while the TDO row stands. Open besides TDO: the
+power ratios meet their limits but not the aims of 14% and 38%.
 
 ## Targets
 
-Figures come from run e2 (flow of commit e07ea70, RTL of 2ef5dd0): its
-full sign-off run and its own checks; a few rows also give run v1's figure
-for comparison. Power figures are estimates from a zero-delay simulation at
+Figures come from run r1, the release 1.0 run (commit d25c1c1, RTL of
+2ef5dd0): `make signoff`'s sign-off run with `--record` and its own
+checks; a few rows also give run v1's figure for comparison. Power figures are estimates from a zero-delay simulation at
 the typical corner.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | e2: every path but tdo met in func, scan and bist at every corner: worst setup +0.310 ns (u_frag.commit_read_flow[1] to u_frag.backlog[63], slow), worst hold +0.060 ns in func and bist and +0.044 ns in scan (fast) | sign-off | met |
-| scan inputs at the chain heads | setup in func and bist | e2: met (v1: -1.767 ns through the ingress bit's hold cells) | sign-off | met |
-| reset in scan mode | removal met | e2: +0.265 ns at the fast corner (v1: -0.299 ns at 47 pins) | sign-off | met |
-| TAP | 40% of TCK | e2 and v1: tdo -0.126 ns at the slow corner in all three modes; the pads take 4.33 of the 4.70 ns, three attempts made; met up to 19.4 MHz | sign-off | open |
-| egress output delay | 8.8 ns before eg_clk, 8 pF | e2: setup and hold met on every egress output at every corner | sign-off | met, not signed off |
+| core clock, slow corner, OCV | 102.4 MHz, WNS >= 0 | r1: every path but tdo met in func, scan and bist at every corner: worst setup +0.310 ns (u_frag.commit_read_flow[1] to u_frag.backlog[63], slow), worst hold +0.060 ns in func and bist and +0.044 ns in scan (fast) | sign-off | met |
+| scan inputs at the chain heads | setup in func and bist | r1: met (v1: -1.767 ns through the ingress bit's hold cells) | sign-off | met |
+| reset in scan mode | removal met | r1: +0.265 ns at the fast corner (v1: -0.299 ns at 47 pins) | sign-off | met |
+| TAP | 40% of TCK | r1 (as e2 and v1): tdo -0.126 ns at the slow corner in all three modes; the pads take 4.33 of the 4.70 ns, three attempts made; met up to 19.4 MHz | sign-off | open |
+| egress output delay | 8.8 ns before eg_clk, 8 pF | r1: setup and hold met on every egress output at every corner | sign-off | met, not signed off |
 | SPI | 10 MHz, synchronised | test=spi passes; crossings pass | bench; sign-off | closed at RTL |
-| modes | func, scan, bist | e2: sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
+| modes | func, scan, bist | r1: sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
 | grant to segment header | at most 9 cycles | 7 | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7 | closed at RTL |
 | back-to-back 16-byte grants | no idle egress beat | 0 | `bench_egress_idle_beats` | closed at RTL |
 | line-rate burst that fits | ing_xoff never high | 0 cycles | `bench_ingress_xoff_cycles` | closed at RTL |
-| bench on the netlist | every run, BIST included | e2: gatesim passes (24 of 24 items) | sign-off | met |
-| flops behind clock gates | at least 92% | 97.46% of 6,137 flops | `make gate-coverage` on e2's netlist | met |
+| bench on the netlist | every run, BIST included | r1: gatesim passes (24 of 24 items) | sign-off | met |
+| flops behind clock gates | at least 92% | 97.46% of 6,137 flops | `make gate-coverage` on r1's final netlist | met |
 | no SRAM enabled while idle | none | wrapper assertions never fired in 12 runs | bench | closed at RTL |
-| idle and 25% load power | at most 15% and 40% of full load | e2: idle 14.6% and 25% load 39.2% of 14.532 mW (2.124 and 5.698 mW) (estimates: typical corner, e2's final netlist and SPEF; v1: 14.2% and 39.1%) | `make power-ratio` | met |
-| static IR drop | at most 1.6% at full-load power | e2: 0.163% on VDD and 0.147% on VSS, six pads per rail | sign-off | met |
-| clocks | 150 ps pin slew, port skew | e2: every item passes in every mode and corner (30 of 30) | sign-off | met |
-| electrical | Liberty and SDC limits | e2: no capacitance, slew or fanout miss at any corner (worst fanout 5); the check reports FAIL only while its pending row was listed, now removed | sign-off | met |
-| routing | clean | e2: routing and antenna pass: 0 open nets, 0 violations, 0 antenna violations | sign-off | met |
-| LVS | clean | e2: passes (27 of 27 items; SRAMs and pad cells as black boxes) | sign-off | met |
-| DRC | clean | e2: every rule passes on its GDS (863 KLayout rules and density, with the keep-out cleared of fill), the SRAMs and pad cells as black boxes | sign-off | met |
-| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report; e2: 825,069 um2 of cells after routing, among them 1,849 hold cells (v1: 895,241 um2 and 6,208) | sign-off; route stage | closed at synthesis |
+| idle and 25% load power | at most 15% and 40% of full load | r1: idle 14.6% and 25% load 39.2% of 14.532 mW (2.124 and 5.698 mW) (estimates: typical corner, r1's final netlist and SPEF; v1: 14.2% and 39.1%); the aims of 14% and 38% are not met | `make power-ratio` | met |
+| static IR drop | at most 1.6% at full-load power | r1: 0.163% on VDD and 0.147% on VSS, six pads per rail | sign-off | met |
+| clocks | 150 ps pin slew, port skew | r1: every item passes in every mode and corner (30 of 30) | sign-off | met |
+| electrical | Liberty and SDC limits | r1: no capacitance, slew or fanout miss at any corner (worst fanout 5); 28 of 28 items | sign-off | met |
+| routing | clean | r1: routing and antenna pass: 0 open nets, 0 violations, 0 antenna violations | sign-off | met |
+| LVS | clean | r1: passes (27 of 27 items; SRAMs and pad cells as black boxes) | sign-off | met |
+| DRC | clean | r1: every rule passes on its GDS (863 KLayout rules and density, with the keep-out cleared of fill), the SRAMs and pad cells as black boxes | sign-off | met |
+| size | about 30,000 instances | 28,375 synthesized cells by the synthesis report; r1: 825,069 um2 of cells after routing, among them 1,849 hold cells (v1: 895,241 um2 and 6,208) | sign-off; route stage | closed at synthesis |
 | die | 1.4 tall to wide, 53% start, at most 7,082,101 um2 | 2249 x 3149 um (7.08 mm2), core 1528.80 x 2422.98 um | floorplan stage; sign-off goals | closed at RTL freeze |
-| keep-out | 300 x 300 um north-east, top metals only | e2: no cells, rows or Metal1 to Metal5 shapes in the database, and nothing below TopMetal1 in the GDS (160 fill cells beside it taken out by finishing) | `make check-final`, `make check-keepout` | met |
+| keep-out | 300 x 300 um north-east, top metals only | r1: no cells, rows or Metal1 to Metal5 shapes in the database, and nothing below TopMetal1 in the GDS (160 fill cells beside it taken out by finishing) | `make check-final`, `make check-keepout` | met |
 | pads | 73, by side | 73 on their sides | floorplan check | closed at placement |
-| full scan | four chains on the data pads | 1507, 1506, 1506, 1506 flops; shift simulation passes on e2's final netlist and fails with a cut chain | `make scan-shift` | met |
-| memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL and in gatesim; on e2's final netlist all nine memories read PASS, and with a stuck bit in bank 2 only bank 2 reads FAIL | bench; sign-off; `make bist-log` | met |
-| four-state reset | no control output unknown | 8 outputs known over 2,000 cycles in Icarus on the RTL and on e2's final netlist; fails without a reset | `make xcheck`, `make xcheck-netlist` | met |
-| seal ring and fill | present | seal ring, metal fill and our own Activ and GatPoly fill in e2's GDS | finish stage | met |
+| full scan | four chains on the data pads | 1507, 1506, 1506, 1506 flops; shift simulation passes on r1's final netlist and fails with a cut chain | `make scan-shift` | met |
+| memory BIST | all groups through TAP and IJTAG | test=bist passes at RTL and in gatesim; on r1's final netlist all nine memories read PASS, and with a stuck bit in bank 2 only bank 2 reads FAIL | bench; sign-off; `make bist-log` | met |
+| four-state reset | no control output unknown | 8 outputs known over 2,000 cycles in Icarus on the RTL and on r1's final netlist; fails without a reset | `make xcheck`, `make xcheck-netlist` | met |
+| seal ring and fill | present | seal ring, metal fill and our own Activ and GatPoly fill in r1's GDS | finish stage | met |
 
 ## Worst paths
 
-From the full sign-off run of run e2, slow corner unless noted.
+From `make signoff`'s sign-off run of run r1, slow corner unless noted.
 
 | check | slack | path |
 |---|---|---|
@@ -122,43 +121,46 @@ and the bad input of each, `make hold-cells` (hold cells by mode and cause),
 `make clock-report`, `make power-report`, `make handoff` and
 `make signoff`. That target builds every stage to the GDS, runs the full
 sign-off with `--record`, then the project's own checks and their bad inputs,
-and fails if any step failed. On run full-4 (8 threads, commit 41c15af) it
-took 313 minutes: the stages 3 h 16 min (route 89 min, ECO 53, finishing
-26), the sign-off run 91 min with 8 jobs, DRC most of it, and the own checks
-24 min. On run v1 the stages from the channel relief on took 3 h 12 min
-(route 93 min, ECO 48, finishing 29). The ECO stage is now part of the
-route stage, which took 66 minutes on run e2, its ECO edits and their
-reroute included.
+and fails if any step failed. On run r1 (release 1.0, 8 threads, a clean
+checkout of d25c1c1) it took 3 h 44 min: the stages 1 h 56 min (route
+68 min, its ECO edits and their reroute included; finishing 29 min), the
+sign-off run 80 min with 8 jobs, DRC 80 of them, and the own checks
+28 min, while the machine also ran other jobs.
 
 ## Hand-off views
 
 `make handoff` writes the views into `build/handoff/`, named by the commit,
-and reads each one back with the tool that uses it. From run v1's final
-database (commit fe8907c, not a release):
+and reads each one back with the tool that uses it. From the final
+database of run r1 (release 1.0, commit d25c1c1):
 
 | view | size | note |
 |---|---|---|
-| GDS, sealed and filled | 114.5 MB | |
-| netlist, logic only | 5.6 MB | |
-| netlist with supply pins and physical-only cells | 13.6 MB | |
+| GDS, sealed and filled | 112.2 MB | |
+| netlist, logic only | 5.2 MB | |
+| netlist with supply pins and physical-only cells | 13.3 MB | |
 | abstract LEF | 10 kB | outline, bond-pad pins, obstructions |
-| SPEF, slow, typical and fast | 52.0 MB each | one nominal extraction under three names: the kit's OpenRCX rules are nominal only |
+| SPEF, slow, typical and fast | 49.7 MB each | one nominal extraction under three names: the kit's OpenRCX rules are nominal only |
 | SDC, func, scan and bist | 17 kB each | clocks propagated |
-| Liberty timing model, slow, typical and fast | 25 kB each | func mode; no arcs to the egress outputs, whose clock is made inside the chip |
-| power report, BIST log and fault run, clock report | | from `make power-report`, `make bist-log`, `make clock-report` |
+| Liberty timing model, slow, typical and fast | 25 kB each | func mode, one corner a session, no board driver on the clock ports; no arcs to the egress outputs, whose clock is made inside the chip |
+| power report, BIST log and fault run, clock report | 1 to 7 kB each | from `make power-report`, `make bist-log`, `make clock-report` |
 
-Power by workload on run v1's final netlist and extraction (estimates:
+Power by workload on run r1's final netlist and extraction (estimates:
 activity from a zero-delay simulation of the 20 us window of each bench
 run):
 
 | run | corner | standard cells | SRAMs | pads on VDD | pads on IOVDD | total |
 |---|---|---|---|---|---|---|
-| test=full_load | typical | 14.569 mW | 0.856 mW | 0.050 mW | 21.979 mW | 37.453 mW |
-| test=load25 | typical | 5.693 mW | 0.128 mW | 0.046 mW | 9.602 mW | 15.468 mW |
-| test=idle | typical | 2.067 mW | 0.004 mW | 0.018 mW | 5.247 mW | 7.337 mW |
-| test=full_load | slow | 11.848 mW | 0.730 mW | 0.039 mW | 18.037 mW | 30.654 mW |
-| test=load25 | slow | 4.643 mW | 0.129 mW | 0.036 mW | 7.880 mW | 12.689 mW |
-| test=idle | slow | 1.688 mW | 0.025 mW | 0.014 mW | 4.306 mW | 6.034 mW |
+| test=full_load | typical | 14.450 mW | 0.856 mW | 0.050 mW | 21.979 mW | 37.334 mW |
+| test=load25 | typical | 5.663 mW | 0.128 mW | 0.046 mW | 9.602 mW | 15.439 mW |
+| test=idle | typical | 2.105 mW | 0.004 mW | 0.018 mW | 5.247 mW | 7.374 mW |
+| test=full_load | slow | 11.750 mW | 0.730 mW | 0.039 mW | 18.037 mW | 30.556 mW |
+| test=load25 | slow | 4.615 mW | 0.129 mW | 0.036 mW | 7.880 mW | 12.660 mW |
+| test=idle | slow | 1.712 mW | 0.025 mW | 0.014 mW | 4.306 mW | 6.057 mW |
+
+The power report's standard-cell figures differ a little from `make
+power-ratio`'s (14.450 against 14.532 mW at full load, over the same
+window); the two come from separate simulations and scripts, and the
+cause of the 0.6% difference has not been traced.
 
 Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator,
