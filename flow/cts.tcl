@@ -82,6 +82,83 @@ if {$split} {
   flow_fail "gates still drive both sides of the macro column after $pass passes"
 }
 puts "gate twins across the macro column: $gate_twins"
+
+# Gates at the side roots. At idle every clock gate is closed, and what
+# still switches is the tree above the gates: on run r1 that ungated trunk
+# (140 cells) took 1.80 of the 2.11 mW of standard-cell power at idle
+# (make power-report, typical corner), because the core clock's top-level
+# gates stood among their registers all over the core and the trunk had to
+# reach each of them. Those gates are therefore placed together at the
+# middle of their side's clock sinks, where the side's root buffer goes
+# below, so that the long wires to their registers lie behind the gates.
+# The ingress port gates are left to their own structure at the west edge
+# further down.
+proc clock_source_pad {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isPad] || [string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A0]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set core_pad [flow_port_pad clk_core]
+set port_gate_names {}
+foreach inst [flow_port_registers {ing_valid ing_sof ing_data[*]}] {
+  set gate [flow_gate_above [[$inst findITerm CLK] getNet]]
+  if {$gate ne ""} {
+    dict set port_gate_names [$gate getName] 1
+  }
+}
+set side_sinks {}
+set side_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] ni {CLK}} continue
+    if {[clock_source_pad [$iterm getNet]] ne $core_pad} continue
+    lassign [$inst getLocation] x y
+    set side [expr {$x < $column_middle ? "west" : "east"}]
+    dict lappend side_sinks $side [list $x $y]
+    if {$master eq $gate_master && ![dict exists $port_gate_names [$inst getName]]} {
+      dict lappend side_gates $side $inst
+    }
+  }
+}
+set root_gates 0
+dict for {side gates} $side_gates {
+  set xs {}
+  set ys {}
+  foreach point [dict get $side_sinks $side] {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  foreach gate $gates {
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr root_gates
+  }
+  puts [format "gates at the %s side root (%.0f, %.0f um): %d of %d core clock sinks" $side \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $gates] [llength [dict get $side_sinks $side]]]
+}
+global_connect
+detailed_placement
 global_connect
 detailed_placement
 

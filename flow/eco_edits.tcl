@@ -291,6 +291,9 @@ proc eco_cell_cap_limits {} {
 # signal net driven by a standard cell with more than the given share of its
 # driver's limit (slow corner) gets a sg13g2_buf_4 at the free point nearest
 # half way to its farthest load, which takes the loads beyond that point; a
+# point as near as a tenth of the way to either end serves, since on run p1
+# five nets that crossed the macro column found none between 0.3 and 0.7
+# and one of them read 401 fF at sign-off; a
 # weaker buffer driving the net is made a sg13g2_buf_4 too. Returns the
 # number of nets split.
 proc eco_split_long_nets {share prefix} {
@@ -347,7 +350,7 @@ proc eco_split_long_nets {share prefix} {
     }
     if {![llength $loads]} continue
     set spot {}
-    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9} {
       set x [expr {round($x0 + $fraction * ($far_x - $x0))}]
       set y [expr {round($y0 + $fraction * ($far_y - $y0))}]
       if {$x < [$core xMin] || $x > [$core xMax] - 4 * $dbu || $y < [$core yMin] || $y > [$core yMax] - 4 * $dbu} continue

@@ -484,3 +484,25 @@ and extraction. A record of each deciding run is in this folder.
      - 825,069
      - 1,849
      - Release 1.0
+   * - p1
+     - 2ef5dd0, flow of d25c1c1 with gates at the side roots, from the clock tree on e2's databases, 6 threads
+     - clock tree to finishing; ``signoff run --only`` timing, layout and power checks; power ratios
+     - -0.126 (sign-off, tdo only; registers +0.124)
+     - -0.124 (flow extraction)
+     - +0.016 (scan, fast)
+     - 0
+     - not run; routing and antenna pass
+     - 820,559
+     - not counted
+     - Eleventh back-end pass
+   * - p2
+     - as p1, with the widened long-net rule, from the route stage, 6 threads
+     - route and finishing
+     - -0.124 (flow extraction, tdo)
+     - -0.124 (flow extraction)
+     - +0.039 (flow extraction, slow)
+     - 0
+     - not run
+     - 820,595
+     - not counted
+     - Eleventh back-end pass

@@ -35,6 +35,19 @@ bars allow nothing open. Every own check of `make signoff` passed. The
 design is not signed off while the TDO row stands. Open besides TDO: the
 power ratios meet their limits but not the aims of 14% and 38%.
 
+**Since release 1.0** (this commit's flow differs from the release's): the
+clock tree stage places the core clock's top-level clock gates together at
+the roots of the two sides of the macro column, so that the ungated trunk
+stays short, and the route stage's long-net rule looks further along each
+net for a free point (record "Eleventh back-end pass"). On run p1, built
+from the clock tree stage on with that tree stage (not a clean checkout;
+no DRC, LVS or function checks run), idle fell to 11.3% and quarter load
+to 36.7% of full load (estimates), under the aims, while slack stayed open
+on tdo alone and the clocks check passed; its electrical check failed on
+one long net, which run p2's route stage splits (p2's sign-off was not
+run). This flow has not been through `make signoff` from a clean
+checkout, and every other figure in this README is release 1.0's.
+
 ## Targets
 
 Figures come from run r1, the release 1.0 run (commit d25c1c1, RTL of
@@ -108,7 +121,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs sign-off's lock, design, bench, coverage and mutants checks, the
 in-chip latency test, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan check with its seen
-failure. It took 13 minutes on 8 threads on a clean clone of fe8907c.
+failure. It took 11 minutes on 8 threads on a clean clone of a11aa8c
+(release 1.0).
 
 Other targets: `make bench` and `make bench-bad` (the testbench runs alone,
 and its RTL monitors on faulty copies), the flow stages
