@@ -14,6 +14,7 @@ include model/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/handoff_reports.mk
+include scripts/area/area.mk
 
 lock:
 	signoff lock
@@ -51,9 +52,9 @@ unit-frag-bad:
 # The whole chip from the checkout: every flow stage to the GDS, the full
 # sign-off, and the project's own checks with their bad inputs. Every step
 # runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS := scan-shift scan-shift-bad check-scan-chains-bad check-scan-enable-bad check-final check-floorplan-bad \
+SIGNOFF_CHECKS := scan-shift scan-shift-bad check-scan-chains-bad check-scan-reorder-bad check-scan-enable-bad check-final check-floorplan-bad \
   xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad power-ratio power-ratio-bad gate-coverage gate-coverage-bad check-keepout check-keepout-bad \
-  bist-log bist-log-bad bench-bad unit-frag unit-frag-bad
+  bist-log bist-log-bad bench-bad unit-frag unit-frag-bad hold-cells hold-cells-bad area-report area-report-bad
 
 signoff:
 	$(MAKE) finish THREADS=$(THREADS)

@@ -183,41 +183,45 @@ proc flow_gate_above {net} {
   return ""
 }
 
-# Ungated clock buffers. At idle every clock gate is closed, and the tree
-# above the gates is what still switches: on full-4 it was 1.49 of the
-# 2.21 mW at idle, and the idle ratio missed its 15%. The tree builder makes
-# every buffer a sg13g2_buf_16, many of them driving a few tens of fF, where
-# most of their power is their own internal power. A buffer with no clock
-# gate above it is made a sg13g2_buf_4 if its load is under the first limit
-# (pF) at the given scene, or a sg13g2_buf_8 under the second. Buffers below
-# a gate are left alone: smaller gated buffers lower full-load power more
-# than idle power (run sizes-1). Returns the number of buffers made smaller.
-proc flow_size_ungated_clock_buffers {scene small_limit medium_limit} {
+# Clock buffers by load. Each buffer on a clock net, but those of the
+# ingress port structure, becomes the smallest of sg13g2_buf_4, buf_8 and
+# buf_16 whose load at the given scene is under its limit (pF). A new size
+# changes its parent's load, so the pass runs until nothing changes.
+# Returns the number of buffers resized.
+proc flow_size_clock_buffers {scene small_limit medium_limit} {
   set block [ord::get_db_block]
-  set small [[ord::get_db] findMaster sg13g2_buf_4]
-  set medium [[ord::get_db] findMaster sg13g2_buf_8]
+  set sizes [list \
+    [[ord::get_db] findMaster sg13g2_buf_4] $small_limit \
+    [[ord::get_db] findMaster sg13g2_buf_8] $medium_limit \
+    [[ord::get_db] findMaster sg13g2_buf_16] 1e9]
   set resized {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
-    if {[flow_gate_above [[$inst findITerm A] getNet]] ne ""} continue
-    set pin [sta::find_pin "[$inst getName]/X"]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set load [[$pin net] capacitance $scene max]
-    if {$load < $small_limit * 1e-12} {
-      lappend resized [list $inst $small]
-    } elseif {$load < $medium_limit * 1e-12} {
-      lappend resized [list $inst $medium]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changes {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+      if {[string match clock_port_* [$inst getName]]} continue
+      set pin [sta::find_pin "[$inst getName]/X"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set load [[$pin net] capacitance $scene max]
+      foreach {master limit} $sizes {
+        if {$load < $limit * 1e-12} break
+      }
+      if {$master ne [$inst getMaster]} {
+        lappend changes [list $inst $master]
+      }
+    }
+    if {![llength $changes]} break
+    foreach item $changes {
+      lassign $item inst master
+      $inst swapMaster $master
+      dict set resized [$inst getName] 1
     }
   }
-  foreach item $resized {
-    lassign $item inst master
-    $inst swapMaster $master
-  }
-  return [llength $resized]
+  return [dict size $resized]
 }
 
 # A clock pin's slew on a leaf whose driver is already the strongest buffer

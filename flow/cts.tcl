@@ -139,7 +139,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A gate at a side root is clocked up to about 2 ns ahead of the registers
+# that drive its enable, and its enable wire grows by the distance moved. On
+# run p1 clock_gate_twin_33, five repeaters from its enable logic in u_frag,
+# was left with +0.124 ns of setup. A gate stays among its enable logic unless
+# its enable's setup slack where it stands (ideal clocks), less 2 ns and
+# 0.6 ns a millimetre of the move (a repeated wire at the slow corner), leaves
+# 0.3 ns.
+estimate_parasitics -placement
 set root_gates 0
+set kept_gates 0
 dict for {side gates} $side_gates {
   set xs {}
   set ys {}
@@ -149,14 +158,27 @@ dict for {side gates} $side_gates {
   }
   set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
   set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set moved {}
   foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set move [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / 1e6}]
+    set slack [get_property [get_pins [$gate getName]/GATE] slack_max]
+    if {[string is double -strict $slack] && $slack - 2.0 - 0.6 * $move < 0.3} {
+      puts [format "gate %s stays: enable slack %.2f ns, %.2f mm from the side root" [$gate getName] $slack $move]
+      incr kept_gates
+      continue
+    }
+    lappend moved $gate
+  }
+  foreach gate $moved {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     incr root_gates
   }
   puts [format "gates at the %s side root (%.0f, %.0f um): %d of %d core clock sinks" $side \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $gates] [llength [dict get $side_sinks $side]]]
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $moved] [llength [dict get $side_sinks $side]]]
 }
+puts "gates kept among their enable logic: $kept_gates"
 global_connect
 detailed_placement
 global_connect
@@ -256,16 +278,26 @@ detailed_placement
 # clusters take at most eight sinks. The trees get no non-default rule,
 # because timing repair after a tree with one stops with ODB-0445.
 # A buffer every 300 um on the trunks with sg13g2_buf_16 at the root: 100 um
-# and sg13g2_buf_8 gave 0.5 ns more latency at the median register.
+# gave 0.5 ns more latency at the median register. The tree is built of
+# sg13g2_buf_8, which the builder then balances as built. Given buf_4 to
+# buf_16 it used buf_16 throughout (2,343 below the gates on run r1, four
+# registers each), and sizing those down afterwards unbalanced the tree: by
+# load to buf_4 and buf_8 it added 1.0 ns of latency and 0.7 ns of skew to
+# run p1's tree (run sz-1), while buf_8 with buf_16 only over 100 fF added
+# 0.06 ns of latency and saved 49,000 of the 110,000 um2 of clock buffers.
+# Dummy loads are left out: the builder had put 342 on r1's tree, and without
+# them run t-b's tree had 0.22 ns less skew on the global route's wires. The
+# leaf lifts below balance what is measured.
 clock_tree_synthesis \
   -balance_levels \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_8} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 120 \
+  -sink_clustering_max_diameter 200 \
   -distance_between_buffers 300 \
   -repair_clock_nets \
+  -dont_use_dummy_load \
   -apply_ndr none
 puts "clock twins: [flow_twin_clock_drivers clock_twin]"
 
@@ -458,9 +490,9 @@ detailed_placement
 flow_edit_end
 puts "gate outputs buffered: $gate_outputs"
 
-# Ungated buffers sized to their load on the global route's wires
+# Buffers over 100 fF of load on the global route's wires become sg13g2_buf_16
 flow_edit_begin
-puts "ungated clock buffers made smaller: [flow_size_ungated_clock_buffers [sta::cmd_scene] 0.030 0.080]"
+puts "clock buffers resized: [flow_size_clock_buffers [sta::cmd_scene] 0 0.100]"
 global_connect
 detailed_placement
 flow_edit_end
@@ -494,15 +526,16 @@ global_connect
 detailed_placement
 flow_edit_end
 
-# Early leaves. Registers behind a coarse and an inferred gate arrive about
-# 1.5 ns after those on the ungated trunk, and sign-off holds every register
-# on a port path (scan enable, reset and chain ends in scan mode) to within
-# 1.2 ns of its clock's mean arrival. Each leaf net whose registers arrive
-# more than 0.8 ns before the mean gets delay cells and a buffer ahead of its
-# registers, up to 0.5 ns before the mean, and a second pass corrects the
+# Early leaves. Registers right below a gate at a side root arrive 1 to
+# 1.5 ns before those below a second, inferred gate, whose root buffer and
+# subtree come on top. Each leaf net whose earliest register arrives more
+# than 0.8 ns before the clock's latest register gets delay cells and a
+# buffer ahead of its registers, as many as keep its latest register at
+# least 0.05 ns inside the clock's latest, and a second pass corrects the
 # first pass's estimate. A delay cell counts 0.55 ns here: with global-route
-# wires it gave 0.6 ns, and a fuller lift overshot. The arrivals are read on
-# the global route's wires.
+# wires it gave 0.6 ns. The ingress port leaves are lifted together against
+# the mean, because sign-off holds the port registers to within 0.5 ns of it.
+# The arrivals are read on the global route's wires.
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set tdo_name [$tdo_register getName]
@@ -589,14 +622,41 @@ if {[llength $port_entries]} {
   }
 }
 
+proc latest_arrivals {leaves} {
+  set latest {}
+  dict for {name entries} $leaves {
+    foreach entry $entries {
+      lassign $entry clock arrival
+      if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+        dict set latest $clock $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# Delay cells that bring a leaf's earliest register within the window of its
+# clock's latest while its own latest stays inside
+set lift_window 0.8
+proc lift_count {entries latest} {
+  set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  set short [expr {$latest - $::lift_window - [lindex $values 0]}]
+  if {$short <= 0} {
+    return 0
+  }
+  set count [expr {int(ceil($short / $::lift_step))}]
+  while {$count > 0 && [lindex $values end] + $count * $::lift_step > $latest - 0.05} {
+    incr count -1
+  }
+  return $count
+}
+
+set latest [latest_arrivals $leaves]
 dict for {name entries} $leaves {
   if {[dict exists $port_leaf_nets $name]} continue
   set clock [lindex $entries 0 0]
-  set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
-  set median [lindex $values [expr {[llength $values] / 2}]]
-  set short [expr {[dict get $means $clock] - 0.5 - $median}]
-  if {$short < 0.3} continue
-  set count [expr {max(1, int($short / $lift_step))}]
+  set count [lift_count $entries [dict get $latest $clock]]
+  if {!$count} continue
   lappend lifted_nets [list [delay_leaf [$block findNet $name] $count] $clock]
 }
 global_connect
@@ -607,12 +667,11 @@ flow_edit_end
 lassign [clock_arrivals] means leaves
 flow_edit_begin
 set topped 0
+set latest [latest_arrivals $leaves]
 foreach item $lifted_nets {
   lassign $item net clock
   if {![dict exists $leaves [$net getName]]} continue
-  set values [lsort -real [lmap entry [dict get $leaves [$net getName]] {lindex $entry 1}]]
-  set median [lindex $values [expr {[llength $values] / 2}]]
-  if {[dict get $means $clock] - 0.5 - $median > 0.75 * $lift_step} {
+  if {[lift_count [dict get $leaves [$net getName]] [dict get $latest $clock]]} {
     delay_leaf $net 1
     incr topped
   }
@@ -694,6 +753,7 @@ puts [format "before repair: setup %.3f ns, hold %.3f ns" \
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded \
   > $flow_build/cts_before_repair.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $flow_build/cts_before_repair.rpt
+source flow/scan_reorder.tcl
 write_db $flow_build/cts_tree.odb
 flow_edit_begin
 flow_repair_design
@@ -727,6 +787,22 @@ foreach inst [$block getInsts] {
 }
 puts $stream "clock_buffers $buffers"
 puts $stream [format "standard_cell_area_um2 %.0f" [flow_logic_area_um2]]
+lassign [clock_arrivals] means leaves
+set spans {}
+dict for {name entries} $leaves {
+  foreach entry $entries {
+    lassign $entry clock arrival
+    if {![dict exists $spans $clock]} {
+      dict set spans $clock [list $arrival $arrival]
+    }
+    lassign [dict get $spans $clock] low high
+    dict set spans $clock [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+  }
+}
+dict for {clock span} $spans {
+  lassign $span low high
+  puts $stream [format "register_arrivals_%s_ns %.3f %.3f skew %.3f" $clock $low $high [expr {$high - $low}]]
+}
 close $stream
 report_clock_skew >> $summary
 set stream [open $summary]

@@ -278,8 +278,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 puts "scan chains: $lengths"
 
-# Chain order for the shift simulation
-set stream [open $flow_build/scan_chains.txt w]
+# Chain order as stitched; the clock tree stage reorders it by clock leaf
+set stream [open $flow_build/scan_chains_dft.txt w]
 for {set chain 0} {$chain < 4} {incr chain} {
   puts $stream "chain $chain [llength [lindex $chains $chain]] ing_data\[$chain\] u_pads.u_scan_out$chain"
   foreach flop [lindex $chains $chain] {

@@ -13,7 +13,7 @@ FLOW_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SDC := flow/func.sdc flow/scan.sdc flow/bist.sdc flow/clocks.tcl
 
 .PHONY: synth floorplan pdn place spread dft cts hold scan_hold route finish check-floorplan check-final check-floorplan-bad \
-  check-scan-chains-bad check-scan-enable-bad scan-shift scan-shift-bad FORCE
+  check-scan-chains-bad check-scan-enable-bad check-scan-reorder-bad scan-shift scan-shift-bad FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -53,7 +53,7 @@ $(FLOW_BUILD)/dft.stamp: $(FLOW_BUILD)/spread.odb FORCE
 	$(call flow_stamp,$@,$< flow/dft.tcl flow/common.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/dft.odb FORCE
-	$(call flow_stamp,$@,$< flow/cts.tcl flow/clock_fix.tcl flow/common.tcl $(FLOW_SDC))
+	$(call flow_stamp,$@,$< flow/cts.tcl flow/scan_reorder.tcl flow/clock_fix.tcl flow/common.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/hold.stamp: $(FLOW_BUILD)/cts.odb FORCE
 	$(call flow_stamp,$@,$< flow/hold.tcl flow/common.tcl flow/corners.tcl $(FLOW_SDC))
@@ -118,6 +118,14 @@ check-scan-enable-bad: $(FLOW_BUILD)/finish.odb
 	fi
 	grep -q "^FAIL scan enables " $(FLOW_BUILD)/check_scan_enable_bad.log
 	@echo "check_floorplan failed on the stray scan enable, as it must"
+
+# A chain list that disagrees with the scan database must stop the reorder
+check-scan-reorder-bad: $(FLOW_BUILD)/dft.odb
+	@if $(FLOW_ENV) $(FLOW_OPENROAD) tests/cases/scan_reorder_bad.tcl > $(FLOW_BUILD)/check_scan_reorder_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/check_scan_reorder_bad.log; echo "the scan reorder took a wrong chain list"; exit 1; \
+	fi
+	grep -qE "^FLOW ERROR: before the reorder: [0-9]+ mismatches" $(FLOW_BUILD)/check_scan_reorder_bad.log
+	@echo "the scan reorder refused the wrong chain list, as it must"
 
 # Scan shift through every chain of the final netlist
 scan-shift: $(FLOW_BUILD)/finish.odb

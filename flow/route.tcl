@@ -127,6 +127,15 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30 -cap_margin 40
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+
+# Cells on paths with slack are made smaller once the hold cells are in, with
+# the same setup margin. On run p2's global route (run rp-1) this took 1,865
+# cells and 8,030 um2 without moving setup or hold; the slew and capacitance
+# repair after it catches any driver left too weak.
+repair_timing -recover_power 100 -setup_margin $route_setup_margin
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 40
+set_case_analysis 0 [get_ports test_mode]
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/route_congestion_repair.rpt
