@@ -185,15 +185,17 @@ proc flow_gate_above {net} {
 
 # Clock buffers by load. Each buffer on a clock net, but those of the
 # ingress port structure, becomes the smallest of sg13g2_buf_4, buf_8 and
-# buf_16 whose load at the given scene is under its limit (pF). A new size
-# changes its parent's load, so the pass runs until nothing changes.
-# Returns the number of buffers resized.
-proc flow_size_clock_buffers {scene small_limit medium_limit} {
+# buf_16 whose load at the given scene is under its limit (pF). Buffers with
+# no clock gate above them get a limit of their own for buf_4: they switch at
+# idle, when every gate is closed. A new size changes its parent's load, so
+# the pass runs until nothing changes. Returns the number of buffers resized.
+proc flow_size_clock_buffers {scene small_limit medium_limit ungated_small_limit} {
   set block [ord::get_db_block]
   set sizes [list \
     [[ord::get_db] findMaster sg13g2_buf_4] $small_limit \
     [[ord::get_db] findMaster sg13g2_buf_8] $medium_limit \
     [[ord::get_db] findMaster sg13g2_buf_16] 1e9]
+  set ungated_sizes [lreplace $sizes 1 1 $ungated_small_limit]
   set resized {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set changes {}
@@ -207,7 +209,8 @@ proc flow_size_clock_buffers {scene small_limit medium_limit} {
       set pin [sta::find_pin "[$inst getName]/X"]
       if {$pin eq "NULL" || $pin eq ""} continue
       set load [[$pin net] capacitance $scene max]
-      foreach {master limit} $sizes {
+      set choices [expr {[flow_gate_above [[$inst findITerm A] getNet]] eq "" ? $ungated_sizes : $sizes}]
+      foreach {master limit} $choices {
         if {$load < $limit * 1e-12} break
       }
       if {$master ne [$inst getMaster]} {

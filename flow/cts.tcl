@@ -490,9 +490,11 @@ detailed_placement
 flow_edit_end
 puts "gate outputs buffered: $gate_outputs"
 
-# Buffers over 100 fF of load on the global route's wires become sg13g2_buf_16
+# Buffers over 100 fF of load on the global route's wires become sg13g2_buf_16,
+# and ungated ones under 30 fF sg13g2_buf_4. Run t-f, with buf_8 there,
+# estimated idle at 13.4% of full-load power, over the 13% aimed at.
 flow_edit_begin
-puts "clock buffers resized: [flow_size_clock_buffers [sta::cmd_scene] 0 0.100]"
+puts "clock buffers resized: [flow_size_clock_buffers [sta::cmd_scene] 0 0.100 0.030]"
 global_connect
 detailed_placement
 flow_edit_end
