@@ -70,6 +70,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "antenna diodes at the SRAMs: $diodes"
+
+# Electrical repair on placement parasitics, before the global route. On run
+# c1 the repair on the global route's wires put a buffer 5 um west of
+# u_link's SRAM, unlegalized, and the incremental route of its net stopped
+# with GRT-0183 (heap underflow in the 3D maze). Buffers that this repair
+# puts in are legalized before the router sees them, which leaves the repair
+# below little to add.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 40
+set_case_analysis 0 [get_ports test_mode]
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
