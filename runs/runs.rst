@@ -506,3 +506,58 @@ and extraction. A record of each deciding run is in this folder.
      - 820,595
      - not counted
      - Eleventh back-end pass
+   * - t-b
+     - 2ef5dd0, tree without dummy loads, every clock buffer sized by load to buf_4 and buf_8 (old scan order), 4 threads
+     - spreading to the hold stages
+     - -0.158 (estimate, after the hold stages)
+     - n/a
+     - +0.050 (estimate)
+     - n/a
+     - not run
+     - 718,058 (hold stages)
+     - 1,485
+     - Twelfth back-end pass
+   * - t-f
+     - 2ef5dd0, buf_8 tree, buf_16 over 100 fF, scan chains reordered by clock leaf, leaf lifts against the latest register, 4 threads
+     - spreading to the hold stages; power ratios on the estimated netlist
+     - -0.169 (estimate, after the hold stages)
+     - n/a
+     - +0.051 (estimate)
+     - n/a
+     - not run
+     - 730,278 (hold stages)
+     - 756
+     - Twelfth back-end pass
+   * - t-h
+     - as t-f, ungated clock buffers under 30 fF at buf_4 (commit e7520e6), 4 threads
+     - spreading to the hold stages; power ratios on the estimated netlist
+     - -0.158 (estimate, after the hold stages)
+     - n/a
+     - +0.051 (estimate)
+     - n/a
+     - not run
+     - 730,713 (hold stages)
+     - 837
+     - Twelfth back-end pass
+   * - c1
+     - 2ef5dd0, ``make signoff`` from a clean clone of e7520e6, 8 threads
+     - stopped in the route stage (GRT-0183 in the incremental global route)
+     - -1.150 (global route, before repair)
+     - n/a
+     - -0.150 (global route, before repair)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - Twelfth back-end pass
+   * - c2
+     - 2ef5dd0, ``make finish`` in c1's clone at 1515a44 (stages to the hold stages are c1's), 8 threads
+     - route and finishing; hold cells, area by class, power ratios and clock report on its databases
+     - -0.568 (flow extraction; eg_clk_div to clk_core)
+     - -4.853 (flow extraction)
+     - +0.042 (flow extraction, slow)
+     - 0
+     - not run; 0 router and 0 antenna violations
+     - 775,781
+     - 912
+     - Twelfth back-end pass

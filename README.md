@@ -35,18 +35,23 @@ bars allow nothing open. Every own check of `make signoff` passed. The
 design is not signed off while the TDO row stands. Open besides TDO: the
 power ratios meet their limits but not the aims of 14% and 38%.
 
-**Since release 1.0** (this commit's flow differs from the release's): the
-clock tree stage places the core clock's top-level clock gates together at
-the roots of the two sides of the macro column, so that the ungated trunk
-stays short, and the route stage's long-net rule looks further along each
-net for a free point (record "Eleventh back-end pass"). On run p1, built
-from the clock tree stage on with that tree stage (not a clean checkout;
-no DRC, LVS or function checks run), idle fell to 11.3% and quarter load
-to 36.7% of full load (estimates), under the aims, while slack stayed open
-on tdo alone and the clocks check passed; its electrical check failed on
-one long net, which run p2's route stage splits (p2's sign-off was not
-run). This flow has not been through `make signoff` from a clean
-checkout, and every other figure in this README is release 1.0's.
+**Since release 1.0** (this commit's flow differs from the release's; record
+"Twelfth back-end pass"): the clock tree is built of sg13g2_buf_8 without
+dummy loads, with buf_16 only over 100 fF and buf_4 on the lightly loaded
+ungated trunk; the core clock's top-level gates go to the side roots of the
+macro column unless their enables are tight; early leaves are lifted
+against the latest register; the scan chains are reordered by clock leaf
+after the tree; and the route stage recovers power on paths with slack and
+runs its first electrical repair before the global route. Run c2 (commit
+1515a44 built from a clean clone on 8 threads to the finished GDS, with
+no sign-off run) measured, against release 1.0: full-load standard-cell
+power 12.287 mW (14.532), idle 12.6% and quarter load 38.3% of it (14.6%
+and 39.2%; estimates), clk_core skew 1.016 ns (1.378), 912 hold cells
+(1,849) and 775,781 um2 of cells after routing (825,069). It also opened a
+setup miss of -0.568 ns in the route stage's extraction on a crossing from
+eg_clk_div to clk_core, whose divided clock now arrives 0.7 ns later
+against clk_core than on r1. This flow is not a release; every other figure
+in this README is release 1.0's.
 
 ## Targets
 
@@ -132,6 +137,7 @@ and its RTL monitors on faulty copies), the flow stages
 ratios and clock-gate coverage, and their seen failures), `make xcheck-netlist`,
 `make scan-shift`, `make check-final`, `make check-keepout`, `make bist-log`
 and the bad input of each, `make hold-cells` (hold cells by mode and cause),
+`make area-report` (standard-cell area by class), `make check-scan-reorder-bad`,
 `make clock-report`, `make power-report`, `make handoff` and
 `make signoff`. That target builds every stage to the GDS, runs the full
 sign-off with `--record`, then the project's own checks and their bad inputs,
