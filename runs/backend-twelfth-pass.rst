@@ -190,12 +190,39 @@ its earliest register u_spi.bit_count[1] and its latest
 u_banks.bank_din_q[186]; in scan mode, with the ingress and egress
 registers on clk_core, the spread is 1.701 ns.
 
+After c2
+--------
+
+Two causes behind c2's figures were found in its final database and tried
+on run t-i (c2's flow with each change, from spreading to the clock tree
+stage, the tree stage on 8 threads); neither is in the flow yet.
+
+* The worst setup path's launch clock goes through u_clkrst.divide_q,
+  whose leaf the lift rule had given three delay cells (1.83 ns at the slow
+  corner): the whole eg_clk_div domain follows the divider. Leaving that
+  leaf alone brought eg_clk_div's mean from 6.23 to 4.19 ns on t-i, but the
+  divider's own leaf (2.27 ns) then set clk_core's register spread to
+  2.86 ns at the tree stage, since the divider counts among clk_core's
+  registers.
+* ``flow_size_clock_buffers`` repeats its pass without estimating the
+  wires again, and a swapped cell leaves its nets without parasitics, so
+  from the second pass on it sized on pin loads alone: c2's root buffer at
+  the clk_core pad, with 0.38 pF of wire, is a sg13g2_buf_4 (0.94 ns to the
+  next buffer). With a fresh estimate before each pass, t-i's clk_core mean
+  fell from 4.79 to 3.88 ns at the tree stage, but its latest registers
+  stayed at 5.13 ns and the spread grew to 1.731 ns (c2: 0.841 ns), so the
+  lifts cannot close it without work on the late branches.
+
 What is left
 ------------
 
-* The eg_clk_div to clk_core crossing (-0.568 ns): the divided clock's tree
-  has to come back to r1's offset from clk_core, or the crossing's capture
-  registers later.
+* The eg_clk_div to clk_core crossing (-0.568 ns): the divider's clock must
+  come earlier without widening clk_core's spread, for example by giving
+  the divider a leaf of its own nearer the trunk and balancing the divided
+  tree against the core's.
+* The sizing passes need a fresh wire estimate each, and the late branches
+  (registers behind two gates, 5.13 ns on t-i) need to come earlier before
+  the trunk can keep its faster buffers.
 * Skew 0.016 ns, hold cells 12 and area 5,781 um2 over their targets. The
   wire buffers on the long scan hops are the largest new cost.
 * Sign-off, DRC, LVS and the function checks have not been run on this

@@ -561,3 +561,14 @@ and extraction. A record of each deciding run is in this folder.
      - 775,781
      - 912
      - Twelfth back-end pass
+   * - t-i
+     - as c2, with the clock buffers sized on fresh wire estimates each pass, and once also with the divider's leaf left unlifted, 8 threads
+     - spreading to the clock tree stage
+     - -0.205 (tree stage, before hold repair)
+     - -0.207
+     - n/a
+     - n/a
+     - not run
+     - 721,046 (tree stage)
+     - n/a
+     - Twelfth back-end pass

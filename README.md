@@ -50,7 +50,8 @@ and 39.2%; estimates), clk_core skew 1.016 ns (1.378), 912 hold cells
 (1,849) and 775,781 um2 of cells after routing (825,069). It also opened a
 setup miss of -0.568 ns in the route stage's extraction on a crossing from
 eg_clk_div to clk_core, whose divided clock now arrives 0.7 ns later
-against clk_core than on r1. This flow is not a release; every other figure
+against clk_core than on r1, because the leaf lifts delay the divider's own
+register. This flow is not a release; every other figure
 in this README is release 1.0's.
 
 ## Targets
