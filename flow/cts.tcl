@@ -542,11 +542,27 @@ set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set tdo_name [$tdo_register getName]
 
+# The egress divider's register. Its output is eg_clk_div's source, so its
+# clock pin is a branch point of the clock, not a sink to balance: the
+# divided registers should arrive with clk_core's, and the divider must lead
+# them by its clock-to-output and the divided tree. On run c2 the lift rule
+# gave its leaf three delay cells (1.83 ns at the slow corner), the divided
+# registers came 2.3 ns after clk_core's mean, and an eg_clk_div to clk_core
+# path missed setup by 0.568 ns. It is left out of the lifts below and lifted
+# on its own at the end, only as far as brings eg_clk_div's registers to
+# clk_core's mean.
+set divider_source [[[$block findInst u_clkrst.u_eg_clk_div.u_buf] findITerm A] getNet]
+set divider_driver [net_driver $divider_source]
+if {$divider_driver eq "" || ![regexp {^sg13g2_(sdf|dfr)} [[[$divider_driver getInst] getMaster] getName]]} {
+  flow_fail "u_clkrst.u_eg_clk_div.u_buf is not driven by a register"
+}
+set divider_name [[$divider_driver getInst] getName]
+
 proc clock_arrivals {} {
   set leaves {}
   set sums {}
   foreach inst [$::block getInsts] {
-    if {![regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]] || [$inst getName] eq $::tdo_name} continue
+    if {![regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]] || [$inst getName] in [list $::tdo_name $::divider_name]} continue
     set pin [get_pins "[$inst getName]/CLK"]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} continue
@@ -559,12 +575,13 @@ proc clock_arrivals {} {
   return [list $means $leaves]
 }
 
-proc delay_leaf {net count} {
+proc delay_leaf {net count {only ""}} {
   set loads {}
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {$only eq "" ? [$inst getName] eq $::divider_name : [$inst getName] ne $only} continue
     if {[$iterm isInputSignal] && [regexp {^sg13g2_(sdf|dfr)} [[$inst getMaster] getName]]} {
       lappend loads $iterm
       lassign [$inst getLocation] x y
@@ -681,11 +698,53 @@ foreach item $lifted_nets {
 global_connect
 detailed_placement
 flow_edit_end
+# Fine pass. A delay cell is too coarse for a leaf that is still early but
+# whose latest register would pass the clock's latest with one more: on run
+# c2 the spread at the tree stage was 0.84 ns and grew to 1.02 ns after
+# routing. Each leaf whose earliest register is more than 0.65 ns ahead of
+# its clock's latest gets one buffer stage ahead of its registers, where its
+# own latest stays 0.25 ns inside.
+lassign [clock_arrivals] means leaves
+set latest [latest_arrivals $leaves]
+flow_edit_begin
+set fine 0
+dict for {name entries} $leaves {
+  if {[dict exists $port_leaf_nets $name]} continue
+  set clock [lindex $entries 0 0]
+  set values [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  set top [dict get $latest $clock]
+  if {[lindex $values 0] < $top - 0.65 && [lindex $values end] < $top - 0.25} {
+    delay_leaf [$block findNet $name] 0
+    incr fine
+  }
+}
+global_connect
+detailed_placement
+flow_edit_end
 lassign [clock_arrivals] means leaves
 dict for {clock mean} $means {
   puts [format "clock lift: %s mean arrival %.2f ns" $clock $mean]
 }
-puts "clock lift: $lifted leaves, $lift_cells delay cells, $topped topped up"
+puts "clock lift: $lifted leaves, $lift_cells delay cells, $topped topped up, $fine buffer stages"
+
+# The divider's own lift, by the whole delay cells that leave eg_clk_div's
+# registers nearest clk_core's mean
+set divider_pin [get_pins $divider_name/CLK]
+set divider_short [expr {[dict get $means clk_core] - [dict get $means eg_clk_div]}]
+set divider_count [expr {max(0, int(floor($divider_short / $lift_step + 0.5)))}]
+puts [format "divider: %s at %.2f ns, eg_clk_div mean %.2f ns against clk_core %.2f ns, %d delay cells" \
+  $divider_name [get_property $divider_pin arrival_max_rise] [dict get $means eg_clk_div] \
+  [dict get $means clk_core] $divider_count]
+if {$divider_count} {
+  flow_edit_begin
+  delay_leaf [[[$block findInst $divider_name] findITerm CLK] getNet] $divider_count $divider_name
+  global_connect
+  detailed_placement
+  flow_edit_end
+  lassign [clock_arrivals] means leaves
+  puts [format "divider: at %.2f ns, eg_clk_div mean %.2f ns" \
+    [get_property $divider_pin arrival_max_rise] [dict get $means eg_clk_div]]
+}
 
 # Leaf slews. Sign-off holds clock pins to 150 ps at the typical corner; the
 # first routed run had 37 pins over it, behind lift buffers and clock gates
@@ -805,6 +864,7 @@ dict for {clock span} $spans {
   lassign $span low high
   puts $stream [format "register_arrivals_%s_ns %.3f %.3f skew %.3f" $clock $low $high [expr {$high - $low}]]
 }
+puts $stream [format "divider_arrival_ns %.3f" [get_property [get_pins $divider_name/CLK] arrival_max_rise]]
 close $stream
 report_clock_skew >> $summary
 set stream [open $summary]

@@ -94,6 +94,9 @@ lines.append(f"database {database}, parasitics " + ("placement estimates (every 
 lines.append("Late arrivals with the SDC's derates, counted from the clock's edge at its")
 lines.append("source port (a pin behind an odd number of inversions from the falling edge).")
 lines.append("Skew is the latest less the earliest insertion delay of the clock's sinks.")
+lines.append("The egress divider's register, whose output is eg_clk_div's source, has a row of")
+lines.append("its own: it leads the divided registers by its clock-to-output and their tree.")
+lines.append("Below each clock with a divider row, its skew with the divider counted as a register.")
 lines.append("")
 header = f"{'mode':5} {'corner':6} {'clock':11} {'sinks':9} {'pins':>5} {'min ns':>8} {'max ns':>8} {'mean ns':>8} {'skew ns':>8}"
 lines.append(header)
@@ -106,9 +109,17 @@ for mode, corner, clock, kind, words in rows:
         lines.append(f"{mode:5} {corner:6} {clock:11} not defined in {mode}")
         continue
     count, minimum, maximum, mean, skew = words[4:9]
-    sinks = "registers" if kind == "register" else "SRAMs"
+    sinks = {"register": "registers", "divider": "divider", "sram": "SRAMs"}[kind]
     lines.append(f"{mode:5} {corner:6} {clock:11} {sinks:9} {count:>5} {float(minimum):8.3f} {float(maximum):8.3f} "
                  f"{float(mean):8.3f} {float(skew):8.3f}")
+    if kind == "divider":
+        registers = [other for other in latency if other[:3] == [mode, corner, clock] and other[3] == "register"]
+        if len(registers) != 1:
+            sys.exit(f"CLOCKS FAIL: {mode} {corner} {clock} has a divider row and {len(registers)} register rows")
+        low = min(float(registers[0][5]), float(minimum))
+        high = max(float(registers[0][6]), float(maximum))
+        lines.append(f"{mode:5} {corner:6} {clock:11} {'both':9} {int(registers[0][4]) + int(count):>5} {low:8.3f} {high:8.3f} "
+                     f"{'':>8} {high - low:8.3f}")
 lines.append("eg_clk has no register sinks: its arrival at the pad is in the table below.")
 lines.append("")
 lines.append("eg_clk against eg_data at the pads")

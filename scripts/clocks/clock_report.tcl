@@ -100,10 +100,28 @@ proc pin_arrivals {pin} {
 # Register and SRAM clock pins take the rising transition. The insertion
 # delay counts from the edge of the clock at its source port, so a pin below
 # an odd number of inversions counts from the falling edge.
+# The egress divider's register drives eg_clk_div's source buffer. Its clock
+# pin is where eg_clk_div branches from clk_core, not a sink that the tree
+# balances (it leads the divided registers by its clock-to-output and their
+# tree), so it is reported as a kind of its own.
+set divider_cells {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clkrst.u_eg_clk_div.u_buf/A]]] {
+  if {[get_property $pin direction] eq "output"} {
+    lappend divider_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+if {[llength $divider_cells] != 1} {
+  clocks_fail "u_clkrst.u_eg_clk_div.u_buf/A has [llength $divider_cells] drivers, not the divider's register alone"
+}
 set sinks [dict create]
+set divider_seen 0
 foreach pin [all_registers -clock_pins] {
   set instance [get_cells -of_objects $pin]
   set kind [expr {[string match RM_IHPSG13_* [get_property $instance ref_name]] ? "sram" : "register"}]
+  if {[get_full_name $instance] in $divider_cells} {
+    set kind divider
+    set divider_seen 1
+  }
   set seen {}
   foreach arrival [pin_arrivals $pin] {
     lassign $arrival clock_name edge transition early late
@@ -117,6 +135,10 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+if {!$divider_seen} {
+  clocks_fail "the divider's register [lindex $divider_cells 0] has no register clock pin"
+}
+
 set stream [open $::env(CLOCKS_OUT) w]
 puts $stream "parasitics $mode $corner $parasitics"
 foreach name $all_clock_names {
@@ -124,7 +146,7 @@ foreach name $all_clock_names {
     puts $stream "undefined $mode $corner $name"
     continue
   }
-  foreach kind {register sram} {
+  foreach kind {register divider sram} {
     if {![dict exists $sinks "$name $kind"]} continue
     set delays [lsort -real -index 0 [dict get $sinks "$name $kind"]]
     set total 0.0
