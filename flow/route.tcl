@@ -120,37 +120,66 @@ puts [format "global route: setup %.3f ns, hold %.3f ns" \
 # without them. The last hold repair is the ECO stage's, on extracted wires.
 set route_setup_margin 0.5
 set route_hold_margin 0.05
-global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 30 -cap_margin 40
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-# Hold at both corners: the branches' latencies grow with the corner, so a
-# few skew-bound paths miss at the slow one too. Hold cells keep the setup
-# margin, and setup is repaired again after them: without both, hold repair
-# here took setup from -0.20 to -0.94 ns.
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin -max_buffer_percent 5
+
+# The incremental global router stops with GRT-0183 (heap underflow in its
+# 3D maze, an open fault of the router) on a net whose new buffer stands
+# unlegalized against an SRAM: run c1 met it on a buffer 5 um from u_link's
+# SRAM, and run rc2 on a sg13g2_buf_8 that the electrical repair put 3.5 um
+# west of the same SRAM, ahead of a net into the channel between u_link and
+# u_free. After the error the router's state is broken (a fresh global route
+# in the same session stopped with GRT-0171). The electrical repairs, which
+# buffer long nets, therefore run without the incremental router: their
+# cells are legalized and the whole design is then routed globally afresh
+# (about 2.5 minutes a time). The timing repairs, which mostly resize and
+# buffer short nets, keep the incremental router.
+proc route_repair_design {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 40
+  set_case_analysis 0 [get_ports test_mode]
+  global_connect
+  detailed_placement
+  if {[catch {global_route -congestion_iterations 100 \
+      -congestion_report_file [file join $::flow_build route_congestion_repair.rpt]} message]} {
+    write_db $::flow_build/route_overflow.odb
+    flow_fail "global route after the electrical repair: $message"
+  }
+  estimate_parasitics -global_routing
+}
+proc route_repair_timing {script} {
+  global_route -start_incremental
+  if {[catch {uplevel #0 $script} message]} {
+    write_db $::flow_build/route_repair.odb
+    flow_fail "route repair '$script': $message"
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+route_repair_design
+route_repair_timing {
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  # Hold at both corners: the branches' latencies grow with the corner, so a
+  # few skew-bound paths miss at the slow one too. Hold cells keep the setup
+  # margin, and setup is repaired again after them: without both, hold repair
+  # here took setup from -0.20 to -0.94 ns.
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin -max_buffer_percent 5
+}
 # Hold cells are weak drivers, and one that lands ahead of a long wire
 # drives it unsized: on the trial pins-1 a hold cell drove 586 fF, and on
 # full-4 the BIST enables of u_free and u_link, behind hold cells, slewed
 # 1.73 ns. The electrical repair therefore runs again after the hold repair.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 30 -cap_margin 40
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-
+route_repair_design
 # Cells on paths with slack are made smaller once the hold cells are in, with
 # the same setup margin. On run p2's global route (run rp-1) this took 1,865
 # cells and 8,030 um2 without moving setup or hold; the slew and capacitance
 # repair after it catches any driver left too weak.
-repair_timing -recover_power 100 -setup_margin $route_setup_margin
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 30 -cap_margin 40
-set_case_analysis 0 [get_ports test_mode]
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/route_congestion_repair.rpt
-estimate_parasitics -global_routing
+route_repair_timing {
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  repair_timing -recover_power 100 -setup_margin $route_setup_margin
+}
+route_repair_design
 set grt_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set grt_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "global route after repair: setup %.3f ns, hold %.3f ns" $grt_setup $grt_hold]
