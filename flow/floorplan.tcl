@@ -250,6 +250,53 @@ foreach row $column {
 lassign $macro_halo_um halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Pockets. Beside the narrower macro rows (u_link and u_free, u_grantq) the
+# column leaves strips, and between u_link and u_free a channel, which the
+# placer filled with logic (2,294 cells on run rc2) whose nets cross those
+# SRAMs sideways. The global router has no way across an SRAM and fails on
+# such a net when a repair buffer shortens it: runs c1 and rc2 stopped with
+# GRT-0183 (heap underflow in the router's 3D maze) on a net from the strip
+# west of u_link to the channel beside it, in the route stage's electrical
+# repair, the second time after a fresh global route too. The pockets
+# therefore take no cells: a hard placement blockage covers every stretch
+# of each macro row's height, across the column's width, that no macro
+# covers.
+set column_left 1e12
+set column_right -1e12
+foreach row $column {
+  foreach inst $row {
+    set box [$inst getBBox]
+    set column_left [expr {min($column_left, [$box xMin])}]
+    set column_right [expr {max($column_right, [$box xMax])}]
+  }
+}
+set pockets 0
+foreach row $column {
+  set spans {}
+  set bottom 1e12
+  set top_edge -1e12
+  foreach inst $row {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set top_edge [expr {max($top_edge, [$box yMax])}]
+  }
+  set x $column_left
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span span_left span_right
+    if {$span_left > $x} {
+      odb::dbBlockage_create $block $x $bottom $span_left $top_edge
+      incr pockets
+    }
+    set x [expr {max($x, $span_right)}]
+  }
+  if {$x < $column_right} {
+    odb::dbBlockage_create $block $x $bottom $column_right $top_edge
+    incr pockets
+  }
+}
+puts "  pockets beside the macros blocked: $pockets"
+
 # Keep-out for the process monitor and thermal sensor: no cells, no rails
 # and no routing below TopMetal1
 set keepout [flow_keepout]
