@@ -38,6 +38,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 source $platform/setRC.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
 set_dont_use [concat $dont_use_cells sg13g2_IOPad*]
+# Delay cells serve only the hold repair at global route (see the power
+# recovery below); the ECO round on the extracted wires has them again
+set_dont_use {sg13g2_dlygate*}
 
 # The SRAM abstracts have no antenna values, so the checker cannot see a long
 # wire into a macro input, nor one from a macro output to a gate. A diode goes
@@ -164,7 +167,9 @@ route_repair_timing {
   # few skew-bound paths miss at the slow one too. Hold cells keep the setup
   # margin, and setup is repaired again after them: without both, hold repair
   # here took setup from -0.20 to -0.94 ns.
+  unset_dont_use {sg13g2_dlygate*}
   repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin -max_buffer_percent 5
+  set_dont_use {sg13g2_dlygate*}
 }
 # Hold cells are weak drivers, and one that lands ahead of a long wire
 # drives it unsized: on the trial pins-1 a hold cell drove 586 fF, and on
@@ -175,6 +180,14 @@ route_repair_design
 # the same setup margin. On run p2's global route (run rp-1) this took 1,865
 # cells and 8,030 um2 without moving setup or hold; the slew and capacitance
 # repair after it catches any driver left too weak.
+#
+# On run rc4 the repairs at global route, which then had every buffer cell
+# to choose from, left 153 of their buffers (wire*, place*, load_slew*,
+# max_cap*) as sg13g2_dlygate4sd3_1, whose delay grows steeply with load
+# (1.41 ns into 0.2 pF); three of them on one path from u_enqueue.state[1]
+# left setup at -0.630 ns on the extraction after routing, where the global
+# route had shown it inside the 0.5 ns margin. The delay cells are therefore
+# barred from every repair at global route but the hold repair.
 route_repair_timing {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -recover_power 100 -setup_margin $route_setup_margin
@@ -225,6 +238,7 @@ for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
 # the touched nets routed again in detail with the antenna rounds as above
 define_process_corner -ext_model_index 0 X
 set eco_stream [open $flow_build/route_eco.rpt w]
+unset_dont_use {sg13g2_dlygate*}
 set eco_nets [eco_round $eco_stream]
 if {$eco_nets > 0} {
   detailed_route \

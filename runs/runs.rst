@@ -572,3 +572,69 @@ and extraction. A record of each deciding run is in this folder.
      - 721,046 (tree stage)
      - n/a
      - Twelfth back-end pass
+   * - sb
+     - 2ef5dd0, flow of 89707d9's tree stage (divider apart, no fine pass) with the scan reorder's arrival window and rise limit widened from 0.05 to 0.15 ns, 4 threads
+     - clock tree and hold stages
+     - -0.194 (tree stage, before hold repair)
+     - n/a
+     - +0.050 (scan hold stage)
+     - n/a
+     - not run
+     - 729,264 (after the hold stages)
+     - 794
+     - Release 1.1
+   * - sc
+     - as sb, with the leaf-lift window narrowed from 0.8 to 0.65 ns, 4 threads
+     - clock tree and hold stages
+     - -0.168 (tree stage, before hold repair)
+     - n/a
+     - +0.050 (scan hold stage)
+     - n/a
+     - not run
+     - 731,122 (after the hold stages)
+     - 729
+     - Release 1.1
+   * - sd
+     - flow of 89707d9's tree stage (divider apart, fine pass), 4 threads
+     - clock tree and hold stages
+     - -0.168 (tree stage, before hold repair)
+     - n/a
+     - +0.050 (scan hold stage)
+     - n/a
+     - not run
+     - 719,847 (tree stage)
+     - 775
+     - Release 1.1
+   * - rb-1
+     - a session on the hold stages' database of 89707d9's divider change (8 threads), outside the flow
+     - placement's repair buffers removed and repaired again on placement parasitics
+     - -0.158 (placement parasitics, after setup repair)
+     - n/a
+     - -0.251 (placement parasitics)
+     - n/a
+     - not run
+     - 766,974 (against 729,837 before)
+     - n/a
+     - Release 1.1
+   * - rc2
+     - 2ef5dd0, ``make signoff`` from a clean clone of 89707d9, 8 threads
+     - stopped in the route stage's first electrical repair at global route: GRT-0183 on net30259
+     - -0.651 (global route, before repair)
+     - n/a
+     - -0.373 (global route, before repair)
+     - 0
+     - not run
+     - 732,537 (after the hold stages)
+     - 775
+     - Release 1.1
+   * - gr
+     - rc2's hold stages' database, route stage of 6c8d656 (electrical repairs without the incremental router), 8 threads
+     - stopped in the first fresh global route after the electrical repair: GRT-0183 on the same net
+     - -0.651 (global route, before repair)
+     - n/a
+     - -0.373
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - Release 1.1
