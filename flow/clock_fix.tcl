@@ -19,6 +19,40 @@ proc net_sinks {net} {
   return $sinks
 }
 
+# The net that a twin of a clock buffer takes at its input. Behind a leaf
+# lift (clock_lift_* delay cells ahead of the leaf buffer) the twin would
+# hang on the last delay cell's output, which then drives the wire out to
+# the twin: on run rc5 such a sg13g2_dlygate4sd3_1 took 0.87 ns into 58 fF,
+# u_mbist_g2.active launched 0.7 ns late into a -0.640 ns setup miss, and
+# flow_backlog[15] came 0.37 ns after every other clk_core register. The
+# twin therefore gets its own copy of the lift's delay cells, from the
+# lift's source net, placed with it. Returns the net for the twin's input.
+proc flow_twin_input {inst name x y} {
+  set net [[$inst findITerm A] getNet]
+  set chain {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {![string match sg13g2_dlygate* [[$cell getMaster] getName]] || ![string match clock_lift_* [$cell getName]]} break
+    set chain [linsert $chain 0 $cell]
+    set net [[$cell findITerm A] getNet]
+  }
+  set block [ord::get_db_block]
+  set step 0
+  foreach cell $chain {
+    set copy [odb::dbInst_create $block [$cell getMaster] "${name}_lift_$step"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_lift_${step}_net"]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    incr step
+  }
+  return $net
+}
+
 # Liberty's fanout limit of 8 holds on clock nets too. The tree builder leaves
 # a net of up to 16 sinks on one buffer (9 such buffers in the first sign-off
 # run), so each clock buffer with more than eight sinks gets a twin, on the
@@ -51,12 +85,13 @@ proc flow_twin_clock_drivers {prefix} {
       lappend xs $x
       lappend ys $y
     }
-    $twin setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
-      [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set twin_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set twin_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $twin setLocation $twin_x $twin_y
     $twin setPlacementStatus PLACED
     set driven [odb::dbNet_create $block "${prefix}_${twins}_net"]
     $driven setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm A] connect [flow_twin_input $inst "${prefix}_$twins" $twin_x $twin_y]
     [$twin findITerm X] connect $driven
     foreach item $far {
       set load [lindex $item 1]
@@ -275,12 +310,13 @@ proc flow_twin_far_sinks {prefix limit reach} {
       lappend xs $x
       lappend ys $y
     }
-    $twin setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
-      [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set twin_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set twin_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $twin setLocation $twin_x $twin_y
     $twin setPlacementStatus PLACED
     set driven [odb::dbNet_create $block "${prefix}_${twins}_net"]
     $driven setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm A] connect [flow_twin_input $inst "${prefix}_$twins" $twin_x $twin_y]
     [$twin findITerm X] connect $driven
     foreach load $far {
       $load disconnect

@@ -728,10 +728,18 @@ dict for {clock mean} $means {
 puts "clock lift: $lifted leaves, $lift_cells delay cells, $topped topped up, $fine buffer stages"
 
 # The divider's own lift, by the whole delay cells that leave eg_clk_div's
-# registers nearest clk_core's mean
+# registers nearest clk_core's mean. In scan mode the divider is one more
+# clk_core register, and sign-off holds those to within 1.2 ns of their
+# mean arrival: run rc5, whose divider took no delay cell, failed that
+# (2.714 ns against a mean of 4.374 ns, scan, slow). So the divider is also
+# lifted to within 1.1 ns of clk_core's mean here, whatever that costs the
+# divided clock. A delay cell on the divider's own leaf counts 0.7 ns: the
+# trial dv's two gave 1.42 ns.
 set divider_pin [get_pins $divider_name/CLK]
 set divider_short [expr {[dict get $means clk_core] - [dict get $means eg_clk_div]}]
 set divider_count [expr {max(0, int(floor($divider_short / $lift_step + 0.5)))}]
+set divider_gap [expr {[dict get $means clk_core] - 1.1 - [get_property $divider_pin arrival_max_rise]}]
+set divider_count [expr {max($divider_count, int(ceil($divider_gap / 0.7)))}]
 puts [format "divider: %s at %.2f ns, eg_clk_div mean %.2f ns against clk_core %.2f ns, %d delay cells" \
   $divider_name [get_property $divider_pin arrival_max_rise] [dict get $means eg_clk_div] \
   [dict get $means clk_core] $divider_count]

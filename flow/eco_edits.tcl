@@ -525,6 +525,29 @@ proc eco_round {stream} {
 
   puts $stream "reset_bypass_delay_cells [eco_reset_bypass_delays 0.1]"
 
+  # Setup on the extracted wires, by sizing up alone: on run rc5 the repairs
+  # at global route left u_frag.segment_read_flow[1] to u_frag.backlog[239]
+  # at -0.246 ns on the extraction, through sg13g2_buf_1 repeaters of a
+  # fanout tree. Sizing up the cells of the failing paths (11 cells in a
+  # session on rc5's routed database) left every register path with
+  # +0.31 ns or more, tdo alone short. Sizing moves no net and buys no new
+  # wire; the cells that grow are legalized and their nets routed again
+  # below, with the other edits. The hold repair after it keeps the setup.
+  set sized_before {}
+  foreach inst [$block getInsts] {
+    dict set sized_before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_size_down
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $sized_before [$inst getName]] && [dict get $sized_before [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr sized
+    }
+  }
+  puts $stream "setup_cells_sized_up $sized"
+  flush $stream
+
   # The last hold repair, on the extracted wires. The route stage repairs
   # hold on the global route's estimate with a small margin; with 0.2 ns
   # there (run v1) it bought 4,587 hold cells, and four in five of the
