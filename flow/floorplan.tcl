@@ -300,7 +300,13 @@ puts "  pockets beside the macros blocked: $pockets"
 # Keep-out for the process monitor and thermal sensor: no cells, no rails
 # and no routing below TopMetal1
 set keepout [flow_keepout]
-odb::dbBlockage_create $block {*}$keepout
+# The placement blockage reaches 1 um past the keep-out's west and south
+# edges: cells draw their NWell and pSD up to 0.24 um past their outline,
+# and on run rc5 scan flops placed flush with the keep-out's west edge
+# put 15 such shapes inside it (make check-keepout). Routing obstructions
+# cover the keep-out alone.
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+odb::dbBlockage_create $block [expr {$keepout_x0 - [um 1.0]}] [expr {$keepout_y0 - [um 1.0]}] $keepout_x1 $keepout_y1
 foreach layer $signal_layers {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }

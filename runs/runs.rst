@@ -638,3 +638,69 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - n/a
      - Release 1.1
+   * - rc4
+     - 2ef5dd0, ``make signoff`` from a clean clone of 3545403 (pockets blocked), 8 threads; stopped by hand in finishing
+     - every stage to the route stage; clock report, hold cells and area report on its routed database
+     - -0.630 (flow extraction; three repair buffers made delay cells)
+     - -3.622 (flow extraction)
+     - +0.046 (flow extraction, slow)
+     - 0
+     - not run; 0 router and 0 antenna violations
+     - 777,739
+     - 746
+     - Thirteenth back-end pass
+   * - rc5
+     - 2ef5dd0, ``make signoff`` from a clean clone of 9c19a54, 8 threads
+     - every stage to the GDS, full ``signoff run`` with ``--record`` (in its clone), own checks; clock report, hold cells and area report
+     - -0.640 (sign-off, registers, 265 endpoints; flow extraction -0.246)
+     - -56.28 (sign-off)
+     - +0.054 (sign-off)
+     - 0
+     - every rule passes; LVS passes
+     - 776,543
+     - 744
+     - Thirteenth back-end pass
+   * - ecos
+     - a session on rc5's routed database, outside the flow
+     - setup by sizing up alone on the extraction
+     - -0.090 (tdo; registers +0.31)
+     - -0.090
+     - +0.047
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - Thirteenth back-end pass
+   * - eco
+     - rc5's hold stages, route stage with the ECO round's setup sizing, 8 threads
+     - route stage
+     - -0.090 (flow extraction, tdo; registers +0.135)
+     - n/a
+     - +0.043 (flow extraction)
+     - 0
+     - not run; 0 router and 0 antenna violations
+     - n/a
+     - n/a
+     - Thirteenth back-end pass
+   * - dv
+     - rc5's scan-inserted database, tree stage of 4d28ca1 (divider within 1.1 ns, twins with their lift's delay cells), 8 threads
+     - clock tree and hold stages
+     - -0.168 (tree stage, before hold repair)
+     - n/a
+     - +0.052 (scan hold stage)
+     - n/a
+     - not run
+     - n/a
+     - 675
+     - Thirteenth back-end pass
+   * - fp
+     - floorplan of the keep-out margin on rc5's netlist, 4 threads
+     - floorplan to placement, floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - 0
+     - Thirteenth back-end pass

@@ -35,24 +35,34 @@ bars allow nothing open. Every own check of `make signoff` passed. The
 design is not signed off while the TDO row stands. Open besides TDO: the
 power ratios meet their limits but not the aims of 14% and 38%.
 
-**Since release 1.0** (this commit's flow differs from the release's; record
-"Twelfth back-end pass"): the clock tree is built of sg13g2_buf_8 without
-dummy loads, with buf_16 only over 100 fF and buf_4 on the lightly loaded
-ungated trunk; the core clock's top-level gates go to the side roots of the
-macro column unless their enables are tight; early leaves are lifted
-against the latest register; the scan chains are reordered by clock leaf
-after the tree; and the route stage recovers power on paths with slack and
-runs its first electrical repair before the global route. Run c2 (commit
-1515a44 built from a clean clone on 8 threads to the finished GDS, with
-no sign-off run) measured, against release 1.0: full-load standard-cell
-power 12.287 mW (14.532), idle 12.6% and quarter load 38.3% of it (14.6%
-and 39.2%; estimates), clk_core skew 1.016 ns (1.378), 912 hold cells
-(1,849) and 775,781 um2 of cells after routing (825,069). It also opened a
-setup miss of -0.568 ns in the route stage's extraction on a crossing from
-eg_clk_div to clk_core, whose divided clock now arrives 0.7 ns later
-against clk_core than on r1, because the leaf lifts delay the divider's own
-register. This flow is not a release; every other figure
-in this README is release 1.0's.
+**Since release 1.0** (this commit's flow differs from the release's;
+records "Twelfth back-end pass" and "Thirteenth back-end pass" in `runs/`):
+the clock tree is built of sg13g2_buf_8 without dummy loads and sized to
+its load after building; the core clock's top-level gates go to the side
+roots unless their enables are tight; early leaves are lifted against the
+latest register, with a fine pass of single buffers; the egress divider's
+register is left out of the lifts and lifted only as far as eg_clk_div and
+the scan-mode port skew need; the scan chains are reordered by clock leaf;
+the floorplan blocks the pockets beside the narrower SRAMs; and the route
+stage legalizes its electrical repairs and routes afresh, keeps delay
+cells for hold alone, recovers power on paths with slack and sizes up
+cells on setup paths in its ECO round. Run rc5 (`make signoff` from a
+clean clone of 9c19a54, 8 threads, record "Thirteenth back-end pass")
+measured, against release 1.0: full-load standard-cell power 12.247 mW
+(14.532), idle 12.6% and quarter load 38.2% of it (14.6% and 39.2%;
+estimates), 744 hold cells (1,849), 776,543 um2 of cells (825,069) and
+clk_core skew 1.166 ns (1.378); DRC and LVS pass. Its sign-off verdict
+was FAIL: register setup misses by 0.640 ns at the slow corner (265
+endpoints, a register launched late through a leaf lift's delay cell that
+drove the wire to a far-sink twin), the egress divider's register breaks
+the scan-mode port skew (1.660 against 1.2 ns), and scan flops beside the
+keep-out draw 15 NWell and pSD shapes into it. The fixes for those three (twins
+with their own copy of the lift's delay cells, the divider lifted to
+within 1.1 ns of the mean, a 1 um placement margin at the keep-out) and
+the ECO round's setup sizing came after rc5 and have been tried on trial
+runs only. The pending row is now keyed on tdo's output setup items, so
+that sign-off fails on any other slack miss. This flow is not a release;
+every other figure in this README is release 1.0's.
 
 ## Targets
 
