@@ -106,7 +106,19 @@ Changes
   clk_core's register spread at the tree stage 0.757 ns (0.880 on rc5),
   the divider one delay cell, at 3.41 ns against a mean of 4.37 ns, and
   eg_clk_div's registers 1.15 ns after clk_core's; 675 hold cells after the
-  hold stages (rc5: 775). @DW_RESULT@
+  hold stages (rc5: 775). Its route and finishing stages (dw, with the ECO
+  round's setup sizing; the floorplan is rc5's, without the keep-out
+  margin) routed with 0 router and 0 antenna violations and 777,278 um2
+  of cells; the ECO round sized 9 cells and took the registers from
+  -0.079 to +0.327 ns in the flow's extraction. On its final database
+  ``signoff run --only slack,clocks,electrical`` passed clocks (30 of 30)
+  and electrical (28 of 28), and slack was open on tdo alone (60 of 63;
+  tdo -0.094 ns): register setup +0.092 ns at the slow corner
+  (u_frag.segment_read_flow[0] to u_frag.backlog[47]), hold +0.015 ns
+  (scan, slow, ing_data[7]). ``make clock-report`` (func, slow): clk_core's
+  registers 3.964 to 4.842 ns, skew 0.877 ns; with the divider's register
+  (3.422 ns) 1.420 ns; eg_clk_div's registers at a mean of 5.409 ns.
+  ``make hold-cells``: 779 cells, 60 chains on scan shift paths.
 
 Results of rc5
 --------------
@@ -230,6 +242,12 @@ Causes found on rc5
 Still open
 ----------
 
+* On dw, the flow of 4d28ca1 without the keep-out margin, sign-off's slack
+  is open on tdo alone and skew is 0.877 ns, but register setup is
+  +0.092 ns against the release's +0.15 ns, and area 777,278 um2. The ECO
+  round sizes to a margin of 0.3 ns on the flow's nominal extraction,
+  which sign-off read 0.235 ns lower on dw: the margin, or an extraction
+  at maximum RC in the ECO round, is the next change.
 * Release 1.1 is not made: rc5 missed register setup (-0.640 ns at
   sign-off), clk_core skew (1.166 ns against 1.0 ns), cell area (776,543
   against 770,000 um2), and failed sign-off's scan-mode port skew and the
@@ -244,7 +262,8 @@ Still open
   on pin loads from its second pass (clk_core's root buffer a buf_4 on
   0.28 pF). Attempts so far: c2 (lifts against the latest register,
   1.016 ns), sc (lift window 0.65 ns, 1.279 ns at the tree stage), rc5
-  (fine pass, 1.166 ns); dv is the fourth, measured at the tree stage only.
+  (fine pass, 1.166 ns); dw (twins with their lift's delay cells) met it
+  at 0.877 ns on a trial run, not yet a clean one.
 * Area: 6,543 um2 over after three attempts (c2's tree and power
   recovery, which gave 775,781 um2; rb-1, which added 37,000 um2; sb,
   which shortened the scan hops by 12% only). The lifts (13,231 um2) and

@@ -704,3 +704,14 @@ and extraction. A record of each deciding run is in this folder.
      - n/a
      - 0
      - Thirteenth back-end pass
+   * - dw
+     - dv's hold stages, route and finishing of 4d28ca1 (rc5's floorplan), 8 threads
+     - route, finishing; ``signoff run --only slack,clocks,electrical``, clock report and hold cells on its final database
+     - -0.094 (sign-off, tdo only; registers +0.092)
+     - -0.094 (sign-off, func: tdo)
+     - +0.015 (sign-off, scan, slow)
+     - 0
+     - not run; 0 router and 0 antenna violations
+     - 777,278
+     - 779
+     - Thirteenth back-end pass

@@ -60,7 +60,10 @@ keep-out draw 15 NWell and pSD shapes into it. The fixes for those three (twins
 with their own copy of the lift's delay cells, the divider lifted to
 within 1.1 ns of the mean, a 1 um placement margin at the keep-out) and
 the ECO round's setup sizing came after rc5 and have been tried on trial
-runs only. The pending row is now keyed on tdo's output setup items, so
+runs only: on run dw (rc5's placement, the tree, route and finishing of
+4d28ca1) sign-off's clocks and electrical checks pass, slack is open on
+tdo alone with register setup at +0.092 ns (the release aims at +0.15),
+and clk_core's skew is 0.877 ns. The pending row is now keyed on tdo's output setup items, so
 that sign-off fails on any other slack miss. This flow is not a release;
 every other figure in this README is release 1.0's.
 
