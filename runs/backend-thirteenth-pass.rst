@@ -158,6 +158,13 @@ the tree builder's buffers 51,894 (2,114), lift cells 13,231 (853: 332
 delay cells, the fine pass's buffers and the lifts' leaf buffers), hold
 cells 12,140 (744), SRAM antenna diodes 14,392 (2,644).
 
+.. image:: rc5.png
+   :width: 400
+   :alt: rc5's final database
+
+rc5's final database (``build/flow/final.png``): the pockets beside
+u_link and u_free, and between them, are empty of cells.
+
 Verdicts of rc5
 ---------------
 
