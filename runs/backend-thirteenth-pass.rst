@@ -6,10 +6,12 @@ flow (run rc5, ``make signoff`` from a clean clone of commit 9c19a54 on
 8 threads) missed register setup, clk_core skew and cell area and failed
 sign-off's scan-mode port skew and the own keep-out check, so no release
 run was made and tag ``v1.0`` stands. It changed the clock tree
-stage (the egress divider apart, a fine pass of leaf lifts), the floorplan
-(blocked pockets beside the narrower SRAMs), the route stage (electrical
-repairs legalized and routed afresh, delay cells kept from every repair
-but hold, setup sizing on the extracted wires) and the clock report. RTL
+stage (the egress divider apart, a fine pass of leaf lifts, clock twins
+with their own copy of a lift's delay cells), the floorplan (blocked
+pockets beside the narrower SRAMs, a margin at the keep-out), the route
+stage (electrical repairs legalized and routed afresh, delay cells kept
+from every repair but hold, setup sizing on the extracted wires), the
+clock report and the pending row's key. RTL
 (2ef5dd0), outline, pads, limits and testbench are unchanged.
 
 Runs
@@ -52,11 +54,14 @@ Changes
 * Egress divider (``flow/cts.tcl``). u_clkrst.divide_q's output is
   eg_clk_div's source, so its clock pin is where eg_clk_div branches from
   clk_core. The leaf lifts leave it out, and it is lifted on its own only
-  as far as brings eg_clk_div's registers to clk_core's mean (no delay cell
-  was needed on any run of this pass). On c2 the lift rule had given it
-  three delay cells and the divided registers came 2.3 ns after clk_core's
-  mean; on rc5 they come 0.37 ns after it (4.726 against 4.352 ns, func,
-  slow), and the -0.568 ns crossing from eg_clk_div to clk_core is gone.
+  as far as brings eg_clk_div's registers to clk_core's mean (that balance
+  asked for no delay cell on any run of this pass). On c2 the lift rule had
+  given it three delay cells and the divided registers came 2.3 ns after
+  clk_core's mean; on rc5 they come 0.37 ns after it (4.726 against
+  4.352 ns, func, slow), and c2's -0.568 ns crossing from eg_clk_div to
+  clk_core is not among rc5's or dw's misses (on dw, whose divider has one
+  delay cell for the scan-mode port skew, every register path meets setup
+  at sign-off).
   Hold cells after the hold stages fell from 837 (t-h, c2's flow) to 777
   with this change alone.
 * Fine pass (``flow/cts.tcl``). After the two lift passes, each leaf whose
@@ -129,21 +134,21 @@ folder, 8 threads. Stage times: synthesis 19 s, floorplan and power grid
 clock tree 4 min 5 s, hold stages 69 s, route 34 min 35 s (its ECO round
 included), finishing 11 min 21 s.
 
-=============================================  ===================  ===================  ===================  ==============
-figure                                         r1 (release 1.0)     c2                   rc5                  1.1 target
-=============================================  ===================  ===================  ===================  ==============
-full-load standard-cell power, typical         14.532 mW            12.287 mW            12.247 mW             13.0 mW
-idle                                           2.124 mW (14.6%)     1.549 mW (12.6%)     1.539 mW (12.6%)             1.7 mW, 13%
-quarter load, share                            39.2%                38.3%                38.2%                38.5%
-clk_core skew at the registers, func, slow     1.378 ns             1.016 ns             1.166 ns             1.0 ns
-  the same with the divider counted            not reported         not reported         2.349 ns
-hold cells after routing                       1,849                912                  744                  900
-chains of them on scan shift paths             not counted          68                   61                   300
-cell area after routing                        825,069 um2          775,781 um2          776,543 um2          770,000 um2
-register setup, slow                           +0.310 ns            -0.568 ns (flow)     -0.640 ns              +0.15 ns
-tdo setup, slow                                -0.126 ns            -0.090 ns (flow)     -0.094 ns                open
-sign-off                                       28 pass, tdo open    not run              FAIL: clocks            28 pass, tdo open
-=============================================  ===================  ===================  ===================  ==============
+==========================================  =================  ================  ================  =================
+figure                                      r1 (release 1.0)   c2                rc5               1.1 target
+==========================================  =================  ================  ================  =================
+full-load standard-cell power, typical      14.532 mW          12.287 mW         12.247 mW         13.0 mW
+idle                                        2.124 mW (14.6%)   1.549 mW (12.6%)  1.539 mW (12.6%)  1.7 mW, 13%
+quarter load, share                         39.2%              38.3%             38.2%             38.5%
+clk_core skew at the registers, func, slow  1.378 ns           1.016 ns          1.166 ns          1.0 ns
+the same with the divider counted           not reported       not reported      2.349 ns
+hold cells after routing                    1,849              912               744               900
+chains of them on scan shift paths          not counted        68                61                300
+cell area after routing                     825,069 um2        775,781 um2       776,543 um2       770,000 um2
+register setup, slow                        +0.310 ns          -0.568 ns (flow)  -0.640 ns         +0.15 ns
+tdo setup, slow                             -0.126 ns          -0.090 ns (flow)  -0.094 ns         open
+sign-off                                    28 pass, tdo open  not run           FAIL: clocks      28 pass, tdo open
+==========================================  =================  ================  ================  =================
 
 Power figures are estimates (zero-delay simulation at the typical
 corner, ``make power-ratio`` on the final netlist and extraction). Skew is
