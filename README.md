@@ -141,7 +141,8 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, the
 in-chip latency test, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan check with its seen
 failure. It took 11 minutes on 8 threads on a clean clone of a11aa8c
-(release 1.0).
+(release 1.0), and 7 minutes through `.ci/run` with an empty HOME on a
+clean clone of 4558f38.
 
 Other targets: `make bench` and `make bench-bad` (the testbench runs alone,
 and its RTL monitors on faulty copies), the flow stages
@@ -152,7 +153,9 @@ ratios and clock-gate coverage, and their seen failures), `make xcheck-netlist`,
 `make scan-shift`, `make check-final`, `make check-keepout`, `make bist-log`
 and the bad input of each, `make hold-cells` (hold cells by mode and cause),
 `make area-report` (standard-cell area by class), `make check-scan-reorder-bad`,
-`make clock-report`, `make power-report`, `make handoff` and
+`make clock-report` (which lists the egress divider's register apart from
+clk_core's registers and gives the skew both ways), `make power-report`,
+`make handoff` and
 `make signoff`. That target builds every stage to the GDS, runs the full
 sign-off with `--record`, then the project's own checks and their bad inputs,
 and fails if any step failed. On run r1 (release 1.0, 8 threads, a clean
