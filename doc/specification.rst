@@ -149,12 +149,22 @@ Writes and commit
 Word k of a frame goes to bank k mod 4 at the current cell. After the fourth
 word of a cell, or after the frame's last word, the cell closes (alloc_take
 and a link write) and the reservation drops by one. When the last word has been
-written, the enqueue waits until bank_write_idle is 1 and every link write has
-been acked, and then raises commit_valid with the flow and the frame length.
-The commit adds the length to the flow's backlog and updates the tail context
-(the new empty tail and the frame and byte counters). Waiting for the writes
-means that the fragmenter never reads a word or link entry of a committed frame
-that is still in a write buffer.
+written, the enqueue waits until its last link write has been acked and no
+bank write is still in a write buffer (bank_write_buffered at 0), and then
+raises commit_valid with the flow and the frame length. A bank write that has
+left its buffer is in the macro's input registers and lands at the end of that
+cycle, before any read that the commit can cause, so the fragmenter never reads
+a word or link entry of a committed frame that has not been written. The commit
+adds the length to the flow's backlog and updates the tail context (the new
+empty tail and the frame and byte counters).
+
+The flow, length and index of the frame waiting for its commit are held apart
+from the commit outputs, so the next frame's last word can be stored in the
+cycle in which the commit fires. A one-word frame then takes four cycles (tag,
+two context cycles and the word), and its commit can slip by two cycles behind
+reads of the same bank before it holds up the next frame. Line-rate 6-byte
+frames arrive every 5.12 cycles, so the enqueue has 1.12 cycles a frame in
+hand on top of that.
 
 Aborts
 ~~~~~~
@@ -188,11 +198,21 @@ A grant must not overtake a frame that was sent before it on the bus, although
 the two travel in separate FIFOs. The decoder counts the frame messages it has
 begun, modulo 256, and stamps that count into each grant entry
 (``grant_entry.frames``). The enqueue counts the frames it has resolved
-(committed, dropped at any step, or aborted). It pops a grant and raises
-gq_push only when the stamp equals its resolved count, so every frame begun
-before the grant has been committed or dropped by then. Only the frames in the
-frame FIFO, the one in the enqueue and the one on the bus can lie between the
-two counts, about ten, far below the 256 that the counts can tell apart.
+(committed, dropped at any step, or aborted). The resolved count is the number
+of frames ahead of which every frame is resolved: the index of the frame
+waiting for its commit while there is one, else that of the frame being stored,
+else the tag count. It pops a grant and raises gq_push once the resolved count
+has reached the grant's stamp, so every frame begun before the grant has been
+committed or dropped by then.
+
+The count can pass a stamp without equalling it. When the frame after a grant
+is dropped or aborted while the frame before the grant waits for its commit,
+the count steps by two in the cycle of the commit (from 22 to 24, say, with a
+grant stamped 23 waiting). The comparison is therefore made modulo 256 on the
+difference, and a grant goes when the count is equal to its stamp or ahead of
+it by less than 128. Only the frames in the frame FIFO, the one in the enqueue
+and the one on the bus can lie between the two counts, about ten, so the count
+is never more than that behind a stamp and never more than two ahead.
 
 Both counts start at 0 when the ingress domain leaves reset. The enqueue holds
 its resolved count at 0 while the ingress domain is in reset, with rst_n or with
@@ -482,8 +502,9 @@ synchronisers.
        of reset. eg_clk is held low. The TAP and the IJTAG network keep their
        state.
    * - CONTROL.INGRESS_RESET
-     - Holds the ingress domain and both sides of its FIFOs in reset. A frame
-       partly stored is aborted and its cells are returned. Grants in the
+     - Holds the ingress domain and the write side of its FIFOs in reset, and
+       clears the FIFOs' read side at every clk_core edge while it is set. A
+       frame partly stored is aborted and its cells are returned. Grants in the
        grant FIFO are lost without a count, and the enqueue's resolved-frame
        count is held at 0. Committed frames, queued grants and segments in
        progress are kept.
@@ -491,6 +512,16 @@ synchronisers.
      - Resets the TAP and the IJTAG network only: Test-Logic-Reset, IDCODE,
        the SIBs closed and the START bits at 0. A March run in progress goes
        on.
+
+INGRESS_RESET comes from a clk_core register, so it clears the FIFOs' read
+side (head register and read pointers) synchronously, and the enqueue ignores
+the head and the grant FIFO from the cycle in which the hold rises. An
+asynchronous clear from that register would start one-cycle paths through the
+clear arcs into the enqueue, bank and free-list registers, which the timing
+checks do not cover. The write pointers' synchronisers are not cleared. The
+write side is in reset while the hold lasts, so they read 0 two edges after it
+rises, and nothing reads them in the meantime. The hold lasts at least one SPI
+write.
 
 No port accepts a transfer while the logic behind it is in reset: eg_valid is
 0, spi_miso is 0 and ing_xoff is 1.
@@ -742,8 +773,11 @@ Port loads
 
 A bank sees at most one write every 16.4 cycles and one read every 32 with long
 frames. Short frames load bank 0 most: 6-byte frames (five beats, a frame every
-5.12 cycles) write only bank 0, and the fragmenter reads one word per 6 bytes,
-one every 6 cycles. That is 0.20 + 0.17 = 0.37 of one port.
+5.12 cycles) write only bank 0, and the fragmenter reads word 0 twice for each
+of them, once for the frame length and once for the data, two reads every 6
+cycles. That is 0.20 + 0.33 = 0.53 of one port. Reads take the port first, so
+the writes wait in the write buffer behind them, and "Writes and commit" gives
+the slip that the commit can absorb.
 
 The link RAM and the free list see one access per closed cell from the enqueue,
 at most every 5.12 cycles with 6-byte frames, and one per cell passed from the

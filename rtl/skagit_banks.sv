@@ -22,6 +22,7 @@ module skagit_banks
   input  logic [CELL_BITS-1:0] bank_write_cell,
   input  logic [63:0] bank_write_data,
   output logic bank_write_idle,
+  output logic bank_write_buffered,
 
   // Bank reads from the fragmenter
   input  logic bank_read_valid,
@@ -199,6 +200,7 @@ module skagit_banks
   );
 
   assign bank_write_idle = ~(|buffer_valid) & ~(|(bank_men_q & bank_wen_q));
+  assign bank_write_buffered = |buffer_valid;
 
   // Read pipeline: macro inputs, macro, capture at the bank, output mux
   logic [1:0] read_bank_1;

@@ -81,7 +81,6 @@ module skagit_chip
   logic core_rst_n;
   logic ing_rst_n;
   logic eg_rst_n;
-  logic fifo_rst_n;
   logic ingress_hold;
   logic ingress_ready;
 
@@ -91,7 +90,7 @@ module skagit_chip
     .clk(clk), .clk_ing(clk_ing), .clk_eg(clk_eg), .eg_clk_out(core_eg_clk),
     .eg_phase(eg_phase),
     .core_rst_n(core_rst_n), .ing_rst_n(ing_rst_n), .eg_rst_n(eg_rst_n),
-    .fifo_rst_n(fifo_rst_n), .ingress_ready(ingress_ready)
+    .ingress_ready(ingress_ready)
   );
 
   // Control state shared by the datapath
@@ -115,7 +114,7 @@ module skagit_chip
   skagit_ingress u_ingress (
     .clk_ing(clk_ing), .ing_rst_n(ing_rst_n), .scan_en(pad_scan_en),
     .ing_valid(pad_ing_valid), .ing_sof(pad_ing_sof), .ing_data(pad_ing_data),
-    .clk(clk), .fifo_rst_n(fifo_rst_n),
+    .clk(clk), .rst_n(core_rst_n), .ingress_hold(ingress_hold),
     .frame_valid(frame_valid), .frame_pop(frame_pop), .frame_entry(frame_entry),
     .grant_valid(grant_valid), .grant_pop(grant_pop), .grant_entry(grant_entry)
   );
@@ -132,6 +131,7 @@ module skagit_chip
   logic [CELL_BITS-1:0] bank_write_cell;
   logic [63:0] bank_write_data;
   logic bank_write_idle;
+  logic bank_write_buffered;
   logic link_write_req;
   logic [CELL_BITS-1:0] link_write_cell;
   link_entry_t link_write_data;
@@ -177,7 +177,7 @@ module skagit_chip
     .commit_valid(commit_valid), .commit_flow(commit_flow), .commit_bytes(commit_bytes),
     .bank_write_valid(bank_write_valid), .bank_write_bank(bank_write_bank),
     .bank_write_cell(bank_write_cell), .bank_write_data(bank_write_data),
-    .bank_write_idle(bank_write_idle),
+    .bank_write_idle(bank_write_idle), .bank_write_buffered(bank_write_buffered),
     .link_write_req(link_write_req), .link_write_cell(link_write_cell),
     .link_write_data(link_write_data), .link_write_ack(link_write_ack),
     .link_read_req(link_read_req[2]), .link_read_cell(link_read_cell[2]),
@@ -209,7 +209,7 @@ module skagit_chip
     .chip_idle(chip_idle), .clear(datapath_clear),
     .bank_write_valid(bank_write_valid), .bank_write_bank(bank_write_bank),
     .bank_write_cell(bank_write_cell), .bank_write_data(bank_write_data),
-    .bank_write_idle(bank_write_idle),
+    .bank_write_idle(bank_write_idle), .bank_write_buffered(bank_write_buffered),
     .bank_read_valid(bank_read_valid), .bank_read_bank(bank_read_bank),
     .bank_read_cell(bank_read_cell), .bank_read_tag(bank_read_tag),
     .read_valid(read_valid), .read_data(read_data), .read_tag(read_tag),

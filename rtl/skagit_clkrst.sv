@@ -3,8 +3,8 @@
 // The egress clock is clk_core divided by two in one flop, and that clock is
 // also forwarded to the eg_clk pad, so data and clock leave from one source.
 // Test mode puts clk_core on every clock root and bypasses every reset
-// synchroniser. The ingress domain and the core side of its FIFOs are held in
-// reset by rst_n or by the SPI ingress hold.
+// synchroniser. The ingress domain is held in reset by rst_n or by the SPI
+// ingress hold, which clears the core side of its FIFOs synchronously.
 module skagit_clkrst (
   input  logic clk_core,
   input  logic ing_clk,
@@ -19,7 +19,6 @@ module skagit_clkrst (
   output logic core_rst_n,
   output logic ing_rst_n,
   output logic eg_rst_n,
-  output logic fifo_rst_n,
   output logic ingress_ready
 );
 
@@ -88,13 +87,6 @@ module skagit_clkrst (
     .rst_n(ingress_rst_n),
     .test_mode(test_mode),
     .rst_sync_n(ing_rst_n)
-  );
-
-  skagit_reset_sync u_fifo_rst (
-    .clk(clk),
-    .rst_n(ingress_rst_n),
-    .test_mode(test_mode),
-    .rst_sync_n(fifo_rst_n)
   );
 
   // Ingress seen out of reset by the core

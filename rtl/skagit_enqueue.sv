@@ -43,6 +43,7 @@ module skagit_enqueue
   output logic [CELL_BITS-1:0] bank_write_cell,
   output logic [63:0] bank_write_data,
   input  logic bank_write_idle,
+  input  logic bank_write_buffered,
   output logic link_write_req,
   output logic [CELL_BITS-1:0] link_write_cell,
   output link_entry_t link_write_data,
@@ -107,12 +108,18 @@ module skagit_enqueue
   logic clk_unit;
   logic clk_frame;
 
+  // The ingress hold clears the frame FIFO's head register at the next edge,
+  // so the head is ignored from the cycle in which the hold rises
+  logic head_valid;
+
+  assign head_valid = frame_valid & ~ingress_hold;
+
   // The frame registers load only with an entry at the FIFO head, or in the
   // states that read the context or end an abort, so a frame that arrives
   // slowly leaves this clock stopped between its words
   skagit_cg u_cg_frame (
     .clk(clk),
-    .enable(frame_valid | ((state != FRAME_IDLE) & (state != FRAME_STORE))),
+    .enable(head_valid | ((state != FRAME_IDLE) & (state != FRAME_STORE))),
     .scan_en(scan_en),
     .gclk(clk_frame)
   );
@@ -158,9 +165,9 @@ module skagit_enqueue
   logic tag_take;
   logic admit;
 
-  assign entry_tag = frame_valid & (frame_entry.kind == ENTRY_TAG);
-  assign entry_word = frame_valid & (frame_entry.kind == ENTRY_WORD);
-  assign entry_abort = frame_valid & (frame_entry.kind == ENTRY_ABORT);
+  assign entry_tag = head_valid & (frame_entry.kind == ENTRY_TAG);
+  assign entry_word = head_valid & (frame_entry.kind == ENTRY_WORD);
+  assign entry_abort = head_valid & (frame_entry.kind == ENTRY_ABORT);
   assign tag_take = (state == FRAME_IDLE) & entry_tag;
   assign admit = tag_take & ~tag_bad & ~tag_off & ~tag_cut & ~tag_room;
 
@@ -199,6 +206,8 @@ module skagit_enqueue
 
   // Word handling
   logic commit_pending;
+  logic commit_link_wait;
+  logic commit_fire;
   logic word_last;
   logic word_closes;
   logic length_mismatch;
@@ -213,7 +222,7 @@ module skagit_enqueue
   assign word_closes = word_last | (word_index == 2'd3);
   assign length_mismatch = frame_entry.data[47:32] != 16'(length_field);
   assign word_drop = storing & entry_word & first_word & length_mismatch;
-  assign word_stall = word_closes & (~alloc_valid | link_write_req | (word_last & commit_pending));
+  assign word_stall = word_closes & (~alloc_valid | link_write_req | (word_last & commit_pending & ~commit_fire));
   assign word_store = storing & entry_word & ~word_drop & ~word_stall;
   assign frame_done = word_store & word_last;
   assign alloc_take = word_store & word_closes;
@@ -241,7 +250,7 @@ module skagit_enqueue
 
   logic discard_pop;
 
-  assign discard_pop = (state == FRAME_DISCARD) & frame_valid;
+  assign discard_pop = (state == FRAME_DISCARD) & head_valid;
   assign frame_pop = tag_take | word_drop | word_store | (admitted & entry_abort) | discard_pop;
 
   // Frame state
@@ -371,13 +380,15 @@ module skagit_enqueue
     end
   end
 
-  // Commit once the frame's last bank and link writes have landed
-  logic commit_link_wait;
-  logic commit_fire;
+  // Commit once the frame's last link write has been acked and its last bank
+  // write has left the write buffer. A write on its way into the macro lands
+  // at the end of the cycle, before any read that the commit can cause.
+  logic [FLOW_BITS-1:0] pending_flow;
+  logic [10:0] pending_bytes;
   logic [7:0] commit_index;
   logic [7:0] tag_count;
 
-  assign commit_fire = commit_pending & ~commit_link_wait & bank_write_idle & ~bank_write_valid;
+  assign commit_fire = commit_pending & ~commit_link_wait & ~bank_write_buffered & ~bank_write_valid;
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,11 +408,20 @@ module skagit_enqueue
     end
   end
 
+  // The next frame can end in the cycle in which this one commits, so the
+  // commit outputs have their own registers
   always_ff @(posedge clk_frame) begin
     if (frame_done) begin
-      commit_flow <= frame_flow;
-      commit_bytes <= frame_length;
+      pending_flow <= frame_flow;
+      pending_bytes <= frame_length;
       commit_index <= tag_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_unit) begin
+    if (commit_fire) begin
+      commit_flow <= pending_flow;
+      commit_bytes <= pending_bytes;
     end
   end
 
@@ -594,6 +614,7 @@ module skagit_enqueue
 
   // Grants wait for every frame begun ahead of them
   logic [7:0] resolved;
+  logic [7:0] resolved_past;
   logic grant_ok;
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
@@ -618,7 +639,11 @@ module skagit_enqueue
     end
   end
 
-  assign grant_pop = grant_valid & (grant_entry.frames == resolved);
+  // The count steps by two when the frame after a grant is dropped while the
+  // frame before it waits for its commit, so the grant goes once the count
+  // has reached its stamp or passed it by less than half the range
+  assign resolved_past = resolved - grant_entry.frames;
+  assign grant_pop = grant_valid & ~resolved_past[7];
   assign grant_ok = enable
                     & (grant_entry.flow < 8'(NUM_FLOWS))
                     & (grant_entry.bytes >= 16'(MIN_GRANT_BYTES))
@@ -678,7 +703,7 @@ module skagit_enqueue
   // the frames ahead of it.
   skagit_cg u_cg_unit (
     .clk(clk),
-    .enable(frame_valid | ((state != FRAME_IDLE) & ((state != FRAME_STORE) | ingress_hold))
+    .enable(head_valid | ((state != FRAME_IDLE) & ((state != FRAME_STORE) | ingress_hold))
             | bank_write_valid | link_write_req
             | commit_pending | commit_valid | (unreserved_next != unreserved_q) | (xoff_next != ing_xoff)
             | ctx_men_q | clear | flow_select_strobe | snapshot_pending | snapshot_1 | snapshot_2 | snapshot_3

@@ -5,7 +5,8 @@
 // after the one that captured its beat. Frame bytes are packed straight into
 // the frame FIFO slot at the write pointer, which only moves when the word is
 // complete. Both FIFOs hold their entries in flops and cross into clk through
-// Gray pointers, and the frame FIFO presents its head from a register.
+// Gray pointers, and the frame FIFO presents its head from a register. The
+// ingress hold resets the write side and clears the read side at a clk edge.
 module skagit_ingress
   import skagit_pkg::*;
 (
@@ -17,7 +18,8 @@ module skagit_ingress
   input  logic [15:0] ing_data,
 
   input  logic clk,
-  input  logic fifo_rst_n,
+  input  logic rst_n,
+  input  logic ingress_hold,
   output logic frame_valid,
   input  logic frame_pop,
   output frame_entry_t frame_entry,
@@ -227,7 +229,7 @@ module skagit_ingress
   for (genvar i = 0; i < 4; i++) begin : g_frame_sync
     skagit_sync u_sync (
       .clk(clk),
-      .rst_n(fifo_rst_n),
+      .rst_n(rst_n),
       .d(frame_write_gray[i]),
       .q(frame_write_sync[i])
     );
@@ -236,7 +238,7 @@ module skagit_ingress
   for (genvar i = 0; i < 4; i++) begin : g_grant_sync
     skagit_sync u_sync (
       .clk(clk),
-      .rst_n(fifo_rst_n),
+      .rst_n(rst_n),
       .d(grant_write_gray[i]),
       .q(grant_write_sync[i])
     );
@@ -249,21 +251,30 @@ module skagit_ingress
   // its pop from flops and the slot mux runs in parallel with that decision
   logic frame_load;
 
-  assign frame_load = (frame_write_sync != frame_read_gray) & (~frame_valid | frame_pop);
+  assign frame_load = (frame_write_sync != frame_read_gray) & (~frame_valid | frame_pop) & ~ingress_hold;
 
   // The read side's registers change only with an entry waiting, a head to
-  // pop or a grant to pop, and are clocked only then
+  // pop, a grant to pop or the hold, and are clocked only then
   logic read_clk;
 
   skagit_cg u_read_cg (
     .clk(clk),
-    .enable((frame_write_sync != frame_read_gray) | frame_valid | grant_pop),
+    .enable((frame_write_sync != frame_read_gray) | frame_valid | grant_pop | ingress_hold),
     .scan_en(scan_en),
     .gclk(read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  // The hold clears the read side at a clk edge rather than through the
+  // asynchronous reset, so that the paths from it to the enqueue, bank and
+  // free-list registers are ordinary timed paths. The pointer synchronisers
+  // are not cleared: the write side is in reset while the hold lasts, so they
+  // settle to 0 within two edges, and until then nothing reads them.
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_read_bin <= '0;
+      frame_read_gray <= '0;
+      frame_valid <= 1'b0;
+    end else if (ingress_hold) begin
       frame_read_bin <= '0;
       frame_read_gray <= '0;
       frame_valid <= 1'b0;
@@ -284,8 +295,11 @@ module skagit_ingress
     end
   end
 
-  always_ff @(posedge read_clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_read_bin <= '0;
+      grant_read_gray <= '0;
+    end else if (ingress_hold) begin
       grant_read_bin <= '0;
       grant_read_gray <= '0;
     end else if (grant_pop) begin
@@ -295,7 +309,7 @@ module skagit_ingress
   end
 
   assign read_slot = frame_read_bin[2:0];
-  assign grant_valid = grant_write_sync != grant_read_gray;
+  assign grant_valid = (grant_write_sync != grant_read_gray) & ~ingress_hold;
   assign grant_entry = grant_mem[grant_read_bin[2:0]];
 
   // The host cannot be stopped inside a message, so the core must keep up

@@ -54,7 +54,6 @@ module control_tb;
   logic core_rst_n;
   logic ing_rst_n;
   logic eg_rst_n;
-  logic fifo_rst_n;
   logic ingress_hold;
   logic ingress_ready;
 
@@ -63,7 +62,7 @@ module control_tb;
     .ingress_hold(ingress_hold),
     .clk(clk), .clk_ing(clk_ing), .clk_eg(clk_eg), .eg_clk_out(eg_clk_out), .eg_phase(eg_phase),
     .core_rst_n(core_rst_n), .ing_rst_n(ing_rst_n), .eg_rst_n(eg_rst_n),
-    .fifo_rst_n(fifo_rst_n), .ingress_ready(ingress_ready)
+    .ingress_ready(ingress_ready)
   );
 
   // SPI registers with a bench model of the datapath side
@@ -584,12 +583,12 @@ module control_tb;
     // Everything in reset while rst_n is low, eg_clk held low
     rst_n = 1'b0;
     repeat (5) @(posedge clk_core);
-    check(!core_rst_n && !ing_rst_n && !eg_rst_n && !fifo_rst_n && !ingress_ready, "all resets asserted");
+    check(!core_rst_n && !ing_rst_n && !eg_rst_n && !ingress_ready, "all resets asserted");
     check(eg_clk_out === 1'b0, "eg_clk low in reset");
     check(spi_miso === 1'b0 && irq_n === 1'b1, "SPI outputs in reset");
     check((^{spi_miso, irq_n, enable, ingress_hold, flow_admit, flow_select, flow_select_strobe}) !== 1'bx,
           "SPI outputs known in reset");
-    check((^{eg_clk_out, eg_phase, clk_eg, core_rst_n, ing_rst_n, eg_rst_n, fifo_rst_n, ingress_ready}) !== 1'bx,
+    check((^{eg_clk_out, eg_phase, clk_eg, core_rst_n, ing_rst_n, eg_rst_n, ingress_ready}) !== 1'bx,
           "clock and reset outputs known in reset");
     check((^{bist_active, bist_done, bist_fail, en_now, men_now,
                        bist_g0.check, bist_g1.check, bist_g2.check, bist_g3.check}) !== 1'bx,
@@ -604,7 +603,7 @@ module control_tb;
     check(!core_rst_n, "core reset held for the first edge");
     @(posedge clk_core);
     #1;
-    check(core_rst_n && fifo_rst_n, "core and FIFO resets released on the second edge");
+    check(core_rst_n, "core reset released on the second edge");
     repeat (20) @(posedge clk_core);
     check(!ing_rst_n && !ingress_ready, "ingress stays in reset while ing_clk is stopped");
     check(eg_rst_n, "egress reset released");
@@ -670,13 +669,13 @@ module control_tb;
     expect_read(7'h01, 16'h0000, "CONTROL 0");
     spi_write(7'h01, 16'hFFFE);
     check(enable === 1'b0 && ingress_hold === 1'b1, "CONTROL INGRESS_RESET");
-    check(!ing_rst_n && !fifo_rst_n && !ingress_ready, "ingress hold resets the ingress and FIFO");
+    check(!ing_rst_n && core_rst_n && !ingress_ready, "ingress hold resets the ingress domain alone");
     expect_read(7'h01, 16'h0002, "CONTROL INGRESS_RESET");
     expect_read(7'h02, 16'h0000, "STATUS while held");
     spi_write(7'h01, 16'h0001);
     check(enable === 1'b1 && ingress_hold === 1'b0, "CONTROL ENABLE");
     repeat (8) @(posedge clk);
-    check(ing_rst_n && fifo_rst_n && ingress_ready, "ingress released after the hold");
+    check(ing_rst_n && ingress_ready, "ingress released after the hold");
     expect_read(7'h02, 16'h0001, "STATUS after the hold");
     check(ready_errors == 0, "ingress_ready low in every cycle of the ingress hold");
 
@@ -1059,10 +1058,10 @@ module control_tb;
     int errors_at_start = errors;
     // The SPI ingress hold is masked in test mode
     spi_write(7'h01, 16'h0003);
-    check(!ing_rst_n && !fifo_rst_n, "ingress hold before test mode");
+    check(!ing_rst_n, "ingress hold before test mode");
     test_mode = 1'b1;
     #1;
-    check(ing_rst_n && fifo_rst_n, "ingress resets follow rst_n, not the hold, in test mode");
+    check(ing_rst_n, "ingress reset follows rst_n, not the hold, in test mode");
     ing_clk_run = 1'b0;
     #1;
     for (int i = 0; i < 20; i++) begin
@@ -1071,10 +1070,10 @@ module control_tb;
     end
     rst_n = 1'b0;
     #1;
-    check(!core_rst_n && !ing_rst_n && !eg_rst_n && !fifo_rst_n, "resets follow rst_n in test mode");
+    check(!core_rst_n && !ing_rst_n && !eg_rst_n, "resets follow rst_n in test mode");
     rst_n = 1'b1;
     #1;
-    check(core_rst_n && ing_rst_n && eg_rst_n && fifo_rst_n, "resets bypass the synchronisers in test mode");
+    check(core_rst_n && ing_rst_n && eg_rst_n, "resets bypass the synchronisers in test mode");
     test_mode = 1'b0;
     ing_clk_run = 1'b1;
     section("test mode clocks and resets", errors_at_start);

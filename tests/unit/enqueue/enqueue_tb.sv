@@ -26,7 +26,6 @@ module enqueue_tb;
   logic core_rst_n;
   logic ing_rst_n;
   logic eg_rst_n;
-  logic fifo_rst_n;
   logic ingress_ready;
 
   skagit_clkrst u_clkrst (
@@ -35,7 +34,7 @@ module enqueue_tb;
     .clk(clk), .clk_ing(clk_ing), .clk_eg(clk_eg), .eg_clk_out(eg_clk_out),
     .eg_phase(eg_phase),
     .core_rst_n(core_rst_n), .ing_rst_n(ing_rst_n), .eg_rst_n(eg_rst_n),
-    .fifo_rst_n(fifo_rst_n), .ingress_ready(ingress_ready)
+    .ingress_ready(ingress_ready)
   );
 
   // Host side
@@ -69,6 +68,7 @@ module enqueue_tb;
   logic [CELL_BITS-1:0] bank_write_cell;
   logic [63:0] bank_write_data;
   logic bank_write_idle;
+  logic bank_write_buffered;
   logic link_write_req;
   logic [CELL_BITS-1:0] link_write_cell;
   link_entry_t link_write_data;
@@ -113,7 +113,7 @@ module enqueue_tb;
   skagit_ingress u_ingress (
     .clk_ing(clk_ing), .ing_rst_n(ing_rst_n), .scan_en(1'b0),
     .ing_valid(ing_valid), .ing_sof(ing_sof), .ing_data(ing_data),
-    .clk(clk), .fifo_rst_n(fifo_rst_n),
+    .clk(clk), .rst_n(core_rst_n), .ingress_hold(ingress_hold),
     .frame_valid(frame_valid), .frame_pop(frame_pop), .frame_entry(frame_entry),
     .grant_valid(grant_valid), .grant_pop(grant_pop), .grant_entry(grant_entry)
   );
@@ -128,7 +128,7 @@ module enqueue_tb;
     .commit_valid(commit_valid), .commit_flow(commit_flow), .commit_bytes(commit_bytes),
     .bank_write_valid(bank_write_valid), .bank_write_bank(bank_write_bank),
     .bank_write_cell(bank_write_cell), .bank_write_data(bank_write_data),
-    .bank_write_idle(bank_write_idle),
+    .bank_write_idle(bank_write_idle), .bank_write_buffered(bank_write_buffered),
     .link_write_req(link_write_req), .link_write_cell(link_write_cell),
     .link_write_data(link_write_data), .link_write_ack(link_write_ack),
     .link_read_req(link_read_req[2]), .link_read_cell(link_read_cell[2]),
@@ -151,7 +151,7 @@ module enqueue_tb;
     .chip_idle(chip_idle), .clear(clear),
     .bank_write_valid(bank_write_valid), .bank_write_bank(bank_write_bank),
     .bank_write_cell(bank_write_cell), .bank_write_data(bank_write_data),
-    .bank_write_idle(bank_write_idle),
+    .bank_write_idle(bank_write_idle), .bank_write_buffered(bank_write_buffered),
     .bank_read_valid(bank_read_valid), .bank_read_bank(bank_read_bank),
     .bank_read_cell(bank_read_cell), .bank_read_tag(bank_read_tag),
     .read_valid(read_valid), .read_data(read_data), .read_tag(read_tag),
