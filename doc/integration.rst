@@ -478,13 +478,14 @@ has 1.79 ns of slack at the typical corner and 2.71 ns at the fast corner.
 Reset and bring-up
 ------------------
 
-1. Ramp the supplies with rst_n held low. Start clk_core (102.4 MHz) and
-   ing_clk (100 MHz). rst_n is asserted asynchronously, so it takes effect at
-   once. eg_clk is held low while rst_n is low.
+1. Ramp the supplies with rst_n held low and test_mode and scan_en at 0.
+   Start clk_core (102.4 MHz) and ing_clk (100 MHz). rst_n is asserted
+   asynchronously, so it takes effect at once. eg_clk is held low while rst_n
+   is low.
 2. Release rst_n. Each clock domain leaves reset after two edges of its own
    clock. The ingress domain stays in reset for as long as ing_clk is stopped.
-3. Wait until ing_xoff has been seen low, or STATUS.INGRESS_READY reads 1, with
-   ing_clk running. Messages sent before that are lost.
+3. Wait until STATUS.INGRESS_READY reads 1, or ing_xoff has been seen low,
+   with ing_clk running. Messages sent before that are lost.
 4. Configure over SPI (mode 0, up to 10 MHz). Read ID (0x5A61) and NUM_FLOWS
    to check the connection, set IRQ_ENABLE, and clear FLOW_CONTROL.ADMIT for
    any flow that must not take frames. CONTROL resets with ENABLE at 1, so the
@@ -492,7 +493,16 @@ Reset and bring-up
    until the configuration is complete.
 5. Start sending frames and grants.
 
-The same wait as in step 3 applies after CONTROL.INGRESS_RESET is cleared.
+test_mode and scan_en must be held at 0 whenever the chip is not under test,
+and neither may be left floating on the board. scan_en drives the test enable
+of every clock gate and the scan select of every scan flop directly, also with
+test_mode at 0, so a scan_en that floats or idles high shifts the whole chip
+state on every clock.
+
+After CONTROL.INGRESS_RESET is cleared, the host waits until INGRESS_READY
+reads 1. ing_xoff is no sign of readiness there, because INGRESS_RESET keeps
+the committed frames, and ing_xoff stays 1 while they leave fewer than 200
+unreserved cells.
 
 Host rules
 ----------
@@ -505,7 +515,8 @@ does not.
   A message already begun is sent to its end.
 - Grants are not held back by ing_xoff and should be sent as the maps require.
 - After rst_n, or after INGRESS_RESET is cleared, no message is sent, grants
-  included, until ing_xoff has been seen low or STATUS.INGRESS_READY reads 1.
+  included, until STATUS.INGRESS_READY reads 1. After rst_n alone, ing_xoff
+  seen low serves as well.
 - A grant is served only after every frame sent before it on the bus has been
   committed or dropped, so a flow's frames should be sent before the grants
   meant to carry them.
@@ -683,11 +694,11 @@ The procedure for running all four groups together:
 11. Shift the "clear" column and pass Update-DR, which writes every START to
     0. Then shift the "close" column with every START at 0 and pass Update-DR,
     which closes the SIBs and leaves START at 0 for the next session.
-12. Write CONTROL with ENABLE at 1. The datapath restarts empty: no backlog,
-    every flow at sequence 0 and every cell free.
+12. Write CONTROL with ENABLE at 1. The datapath restarts empty, as listed in
+    "IJTAG network" of the Skagit-QM interface.
 
 Every scan from step 6 to step 10 must keep START at 1. Writing it to 0 and
-back to 1 in between starts a new run.
+back to 1 in between starts a new run when the current one ends.
 
 trst_n during a session closes the SIBs and writes START to 0, which starts no
 run. A run in progress goes on, and its DONE and FAIL can still be read after

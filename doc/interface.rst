@@ -29,11 +29,13 @@ Ports
    * - test_mode
      - in
      - static
-     - 1 selects scan: every scanned register on clk_core, resets bypassed, SRAMs disabled
+     - 1 selects scan: every scanned register on clk_core, resets bypassed, SRAMs disabled.
+       Held at 0 outside test
    * - scan_en
      - in
      - clk_core
-     - scan shift enable, used only with test_mode at 1
+     - scan shift enable. It drives the test enable of every clock gate and the scan select
+       of every scan flop, also with test_mode at 0, and must be held at 0 outside test
    * - ing_clk
      - in
      -
@@ -118,8 +120,11 @@ bytes (16 to 4096). G includes the 8-byte segment header.
 
 A beat with ing_sof at 1 always begins a new message. If it arrives before the
 current frame message has all its beats, that frame is aborted: it is discarded
-and its cells are returned (FRAMES_ABORTED). A grant message cut short this way
-is discarded without a count. Beats that arrive with no message in progress,
+and its cells are returned (FRAMES_ABORTED). A frame cut short before its length
+beat still goes through steps 1 and 2 of "Frames", and counts in FRAMES_ABORTED
+only when neither drops it. A frame that was already dropped is not counted
+again when ing_sof cuts it short. A grant message cut short this way is
+discarded without a count. Beats that arrive with no message in progress,
 and the rest of a message of unknown type, are ignored.
 
 Frames
@@ -266,15 +271,19 @@ A transaction is spi_cs_n low for 24 rising edges of spi_sclk: first a R/W bit
 (1 reads), then a 7-bit address, then 16 data bits, all most significant bit
 first. The chip samples spi_mosi at rising edges of spi_sclk and changes
 spi_miso after falling edges. On a read it drives the 16 data bits from the
-falling edge after the eighth rising edge. A write takes effect after the 24th
-rising edge. A transaction with fewer bits is discarded, and bits after the
-24th are ignored. spi_cs_n must stay high for at least 50 ns between
-transactions, and spi_sclk must be low when spi_cs_n falls. Each phase of
-spi_sclk must last at least 45 ns.
+falling edge after the eighth rising edge, and 0 before them. A write takes
+effect after the 24th rising edge. A transaction with fewer bits is discarded,
+and bits after the 24th are ignored. spi_cs_n must stay high for at least
+50 ns between transactions, and spi_sclk must be low when spi_cs_n falls. Each
+phase of spi_sclk must last at least 45 ns, and so must the time from the fall
+of spi_cs_n to the first rising edge of spi_sclk and from the last falling
+edge to the rise of spi_cs_n, because all three pins are sampled through
+synchronisers.
 
 Counters are 16 bits wide, stop at 0xFFFF and are cleared by any write. Status
 bits in IRQ_STATUS are cleared by writing 1. Reads of an unused address return
-0, and writes to it are ignored.
+0, and writes to it are ignored. Bits that the table does not name read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +436,9 @@ two grants for one flow back to back   the second continues exactly where the fi
 bank write and bank read on one bank   the read goes first, the write waits one
 in one cycle                           cycle; the outcome is the same
 cell freed by a segment and allocated  a cell is freed only after its last data word
-to a new frame                         has been read for the egress
+to a new frame                         has been read for the egress, and counts in
+                                       FREE_CELLS again within ten clk_core cycles of
+                                       that read
 SPI write of a counter in the cycle    the counter is cleared and the event is lost
 of an event
 SPI write of an IRQ_STATUS bit in the  the bit stays set
@@ -468,8 +479,12 @@ released asynchronously, and with TMS at 1 a TCK edge at the release leaves it
 in Test-Logic-Reset whichever way the edge falls.
 
 After rst_n, or after INGRESS_RESET is cleared, the host sends no message,
-grants included, until ing_xoff has been seen low or STATUS.INGRESS_READY reads
-1, with ing_clk running. Messages sent before that are lost.
+grants included, until STATUS.INGRESS_READY reads 1, with ing_clk running.
+Messages sent before that are lost. After rst_n the buffer is empty, so ing_xoff
+seen low shows the same. After INGRESS_RESET it need not fall, because the
+committed frames are kept and ing_xoff stays 1 while fewer than 200 unreserved
+cells are left. For example, with 768 of the 960 shared cells held by committed
+frames, INGRESS_READY reads 1 while ing_xoff stays 1 until grants free cells.
 
 Test access port
 ----------------
@@ -515,8 +530,10 @@ group             memories, in FAIL bit order 0 upwards          length
 A March C- run of a group starts on a rising edge of its START bit, as seen
 through a synchroniser in the core, and only while STATUS.DRAINED is 1. A
 rising edge that arrives while the datapath is not drained is held until it
-is, and rst_n cancels it. A run clears DONE and FAIL, and sets DONE when it
-ends, with a FAIL bit set for each memory that read back a wrong value. DONE
+is, and rst_n cancels it. A rising edge during a run of the same group is held
+too, and starts another run when that one ends. A run clears DONE and FAIL,
+and sets DONE when it ends, with a FAIL bit set for each memory that read back
+a wrong value. DONE
 and FAIL hold until the next run. Neither trst_n nor rst_n makes a rising edge,
 so a new run needs START written to 0 and then to 1. A run takes 10 N cycles of
 clk_core for memories of N words, so group 0 needs about 100 us. The SIB may be
@@ -524,8 +541,10 @@ closed while the run goes on. Groups run in parallel when started together.
 
 A March run overwrites the buffer and the contexts. The datapath is held empty
 while any group runs, and restarts empty: no backlog, every flow at sequence
-0, and every cell free. Software disables the datapath and waits for DRAINED
-before it starts a run, and enables it again when every group reports DONE.
+0, FLOW_FRAMES and the flow byte counts at 0 (as read after the next write of
+FLOW_SELECT), and every cell free. Software disables the datapath and waits
+for DRAINED before it starts a run, and enables it again when every group
+reports DONE.
 
 Scan
 ----
