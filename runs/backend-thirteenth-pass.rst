@@ -46,7 +46,7 @@ All on this machine, 8 threads unless named.
 * fp: the floorplan with the keep-out margin, to placement, and the
   floorplan check.
 * pending-test: ``signoff run --only slack`` on rc5's build with the
-  pending row keyed on tdo's output setup items.
+  pending row keyed on the output setup items at the slow corner.
 
 Changes
 -------
@@ -106,7 +106,15 @@ Changes
   divider is lifted to within 1.1 ns of clk_core's mean (a delay cell on
   its leaf counted at 0.7 ns), for sign-off's scan-mode port skew. The
   keep-out's placement blockage reaches 1 um past its west and south
-  edges. The pending row is keyed on tdo's output setup items alone. On
+  edges. The pending row is keyed on
+  ``skagit_chip:slack:output_setup/*/slow_1p08V_125C``. Sign-off has one
+  slack item for each kind, mode and corner, and each output setup item
+  holds every output port, so the row covers the output setup of every
+  output at the slow corner in every mode, not tdo's alone. A setup miss
+  there on eg_valid, eg_sos, eg_data, eg_clk, ing_xoff, spi_miso or irq_n
+  would read OPEN, not FAIL, and each run record therefore lists the
+  failing endpoints of those items (see "Verdicts of rc5"). The row's
+  figure is rc5's. On
   trial dv (rc5's scan-inserted database, the tree stage of 4d28ca1):
   clk_core's register spread at the tree stage 0.757 ns (0.880 on rc5),
   the divider one delay cell, at 3.41 ns against a mean of 4.37 ns, and
@@ -189,9 +197,24 @@ this repository stays release 1.0's)::
   endpoints, -56.28 ns in all; tdo's output setup -0.094 ns in all three
   modes. Hold, recovery and removal pass in every mode and corner (worst
   hold +0.054 ns). The check read OPEN because the pending row was keyed on
-  the whole slack check; it is now keyed on tdo's output setup items
-  alone, and with it ``signoff run --only slack`` on rc5's build reads
-  FAIL for the register setup and open for tdo.
+  the whole slack check. With the row keyed on the output setup items at
+  the slow corner, ``signoff run --only slack`` on rc5's build reads FAIL
+  for the register setup and OPEN for those items.
+* Failing endpoints of the output setup items at the slow corner, as this
+  record's lines give them (the slack report's full list is not copied
+  here):
+
+  =================================  ========  =========
+  item                               endpoint  slack
+  =================================  ========  =========
+  output_setup/func/slow_1p08V_125C  tdo       -0.094 ns
+  output_setup/scan/slow_1p08V_125C  tdo       -0.094 ns
+  output_setup/bist/slow_1p08V_125C  tdo       -0.094 ns
+  =================================  ========  =========
+
+  These are the three failing items besides the two of register setup
+  (58 of 63 pass). On dw they are the only failing items (60 of 63), with
+  tdo at -0.094 ns.
 * Passed: lock, design, size, structure, placement, antenna, crossings
   (16 of 16), bench (17 of 17), equiv, grid, parasitics, electrical
   (28 of 28), corners, coverage, constrained, sdc, exceptions, gatesim
@@ -284,4 +307,7 @@ Still open
   flow's routed timing nominal RC: the route stage's figures should be
   read with that margin.
 * TDO stays the one pending row (-0.094 ns at the slow corner on rc5,
-  -0.126 ns on release 1.0).
+  -0.126 ns on release 1.0). The row covers the output setup of every
+  output at the slow corner, because sign-off's items cannot name one
+  port, so a new miss on another output shows only in the failing
+  endpoints that each run record lists.

@@ -63,9 +63,15 @@ the ECO round's setup sizing came after rc5 and have been tried on trial
 runs only: on run dw (rc5's placement, the tree, route and finishing of
 4d28ca1) sign-off's clocks and electrical checks pass, slack is open on
 tdo alone with register setup at +0.092 ns (the release aims at +0.15),
-and clk_core's skew is 0.877 ns. The pending row is now keyed on tdo's output setup items, so
-that sign-off fails on any other slack miss. This flow is not a release;
-every other figure in this README is release 1.0's.
+and clk_core's skew is 0.877 ns. The pending row is keyed on sign-off's
+output setup items at the slow corner (`output_setup/*/slow_1p08V_125C`),
+with rc5's figure for tdo (-0.094 ns). Each such item holds every output
+port of its mode, so the row covers the output setup of every output at the
+slow corner, not tdo's alone, and a setup miss there on any other output
+(egress, ing_xoff, spi_miso or irq_n) would read OPEN as well. Every other
+slack miss fails sign-off. Each run record lists the failing endpoints of
+those items, so that a reader sees that tdo alone fails. This flow is not a
+release, and every other figure in this README is release 1.0's.
 
 ## Targets
 
