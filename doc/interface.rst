@@ -463,10 +463,11 @@ takes nothing: eg_valid is 0, spi_miso is 0 and ing_xoff is 1. ing_xoff stays
 1 until the core has seen, through a synchroniser, that the ingress domain is
 out of reset.
 
-CONTROL.INGRESS_RESET holds the ingress domain and both sides of its two FIFOs
-in reset, alone. A frame that is partly stored is aborted and its cells are
+CONTROL.INGRESS_RESET holds the ingress domain in reset and empties its two
+FIFOs, alone. A frame that is partly stored is aborted and its cells are
 returned (FRAMES_ABORTED). Frames still wholly in the frame FIFO and grants
-still in the grant FIFO are lost without a count. Committed frames, queued grants and segments in progress are kept.
+still in the grant FIFO are lost without a count. Committed frames, queued
+grants and segments in progress are kept.
 
 rst_n also ends a March run in progress and clears DONE and FAIL, because
 the controllers are in the core domain.
