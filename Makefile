@@ -27,8 +27,11 @@ latency:
 # placement with the early constraint checks and the floorplan check
 ci: ci-function ci-flow
 
+# Sign-off's bench takes twelve runs at most, so the bench's other runs are
+# made here
 ci-function: lock
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	$(MAKE) bench THREADS=$(THREADS)
 	$(MAKE) latency
 
 ci-flow:
@@ -54,7 +57,7 @@ unit-frag-bad:
 # runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad check-scan-chains-bad check-scan-reorder-bad check-scan-enable-bad check-final check-floorplan-bad \
   xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad power-ratio power-ratio-bad gate-coverage gate-coverage-bad check-keepout check-keepout-bad \
-  bist-log bist-log-bad bench-bad unit-frag unit-frag-bad hold-cells hold-cells-bad area-report area-report-bad
+  bist-log bist-log-bad bench bench-bad unit-frag unit-frag-bad hold-cells hold-cells-bad area-report area-report-bad
 
 signoff:
 	$(MAKE) finish THREADS=$(THREADS)
