@@ -92,6 +92,7 @@ module skagit_aligner
   logic segment_last;
   logic [1:0] need;
   logic have;
+  logic hold;
   logic beat_load;
   logic [15:0] beat_next;
   logic header_take;
@@ -101,7 +102,8 @@ module skagit_aligner
   assign segment_last = segment_beats_left == 12'd1;
 
   // The beat register changes only at edges where eg_clk_div does not rise
-  assign beat_load = ~eg_phase & segment_valid & have;
+  assign hold = header.delay_start & segment_in_header & (segment_header_beat == 2'd0);
+  assign beat_load = ~eg_phase & segment_valid & have & ~hold;
   assign header_ready = ~segment_valid | (beat_load & segment_last);
   assign header_take = header_valid & header_ready;
 

@@ -493,6 +493,10 @@ module skagit_frag
       header.data_bytes <= data_bytes;
       header.segment_bytes <= prefetch_bytes;
     end
+    // A segment that starts on the last byte of a cell, with one more byte of its frame in the next
+    // cell, reaches the next frame's length read only after two hops, and byte 5 of that frame comes
+    // a cycle too late for the earlier divider phase. We hold its first beat for one cycle instead.
+    header.delay_start <= compute_1 & (update_offset == 5'd31) & (update_remain == 11'd2);
   end
 
   assign event_segment = header_valid & header_ready;

@@ -57,13 +57,15 @@ package skagit_pkg;
     logic [4:0] fill_m1;
   } link_entry_t;
 
-  // Segment header fields, fragmenter to aligner
+  // Segment header fields, fragmenter to aligner. delay_start is high in
+  // cycle 5 alone, when the segment's first beat must wait a cycle.
   typedef struct packed {
     logic first_frame;
     logic [13:0] pointer;
     logic [12:0] sequence_number;
     logic [12:0] data_bytes;
     logic [12:0] segment_bytes;
+    logic delay_start;
   } header_t;
 
   // March controller to the memories of one group

@@ -19,7 +19,7 @@ endtask
 
 // One grant of the given size on each flow in turn until both eg_clk phases
 // were met at the grant queue write
-task automatic segment_gap_grants(input int size, input bit writes, inout int paused);
+task automatic segment_gap_grants(input int size, input bit writes, inout int paused, inout int slowest);
   bit phase_seen[2];
   int gaps_before;
   int phase;
@@ -40,6 +40,9 @@ task automatic segment_gap_grants(input int size, input bit writes, inout int pa
       continue;
     end
     phase = egress_last_cycles % 2;
+    if (egress_last_cycles > slowest) begin
+      slowest = egress_last_cycles;
+    end
     phase_seen[phase] = 1;
     if (egress_gap_beats != gaps_before) begin
       paused++;
@@ -54,20 +57,26 @@ endtask
 
 task automatic test_segment_gap();
   int paused;
+  int slowest;
 
   paused = 0;
+  slowest = 0;
   wait_ingress_ready();
 
   // A 72-byte grant while other flows' frames are written
   segment_gap_setup(50);
-  segment_gap_grants(72, 1, paused);
+  segment_gap_grants(72, 1, paused, slowest);
 
   for (int size = 16; size <= 40; size++) begin
     segment_gap_setup(0);
-    segment_gap_grants(size, 0, paused);
+    segment_gap_grants(size, 0, paused, slowest);
   end
 
-  $display("segment_gap: %0d segments paused, %0d idle beats inside segments", paused, egress_gap_beats);
+  $display("segment_gap: %0d segments paused, %0d idle beats inside segments, headers at most %0d cycles after the queue write",
+           paused, egress_gap_beats, slowest);
+  if (slowest > 9) begin
+    fail($sformatf("segment_gap: grant to header takes %0d cycles, the limit is 9", slowest));
+  end
   if (paused != 0) begin
     fail($sformatf("segment_gap: %0d segments paused inside", paused));
   end
