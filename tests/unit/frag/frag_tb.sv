@@ -719,6 +719,63 @@ module frag_tb;
   endtask
 
 
+  task automatic restart();
+    wait_drained();
+    @(posedge clk);
+    #1;
+    clear = 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+    clear = 1'b0;
+    model_reset();
+    repeat (3) @(posedge clk);
+  endtask
+
+  // Grant pushed so that cycle 0 ends on a chosen divider phase
+  task automatic push_grant_phase(input int f, input int bytes, input bit phase);
+    @(posedge clk);
+    #1;
+    if (divide_q != phase) begin
+      @(posedge clk);
+      #1;
+    end
+    gq_push = 1'b1;
+    gq_flow = FLOW_BITS'(f);
+    gq_bytes = GRANT_BITS'(bytes);
+    grants.push_back('{flow: f, bytes: bytes, committed_at_push: committed[f], push_cycle: cycle});
+    grants_pushed++;
+    @(posedge clk);
+    #1;
+    gq_push = 1'b0;
+  endtask
+
+  // Every head offset with 0 to 4 bytes left in the frame and short frames
+  // behind it, so that the first beats cross cells and frames, at both phases
+  task automatic test_starts();
+    int next_lengths[2] = '{6, 33};
+    int sizes[2] = '{16, 40};
+    for (int start = 8; start < 64; start++) begin
+      for (int left = 0; left <= 4; left++) begin
+        for (int n = 0; n < 2; n++) begin
+          for (int g = 0; g < 2; g++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+              restart();
+              add_frame(1, start + left);
+              add_frame(1, next_lengths[n]);
+              add_frame(1, 6);
+              add_frame(1, 40);
+              push_grant(1, start + 8);
+              wait_drained();
+              repeat (3) @(posedge clk);
+              push_grant_phase(1, sizes[g], phase[0]);
+            end
+          end
+        end
+      end
+    end
+    wait_drained();
+  endtask
+
   // Cycle trace from cycle N with +debug=N
   longint debug_from = -1;
   initial void'($value$plusargs("debug=%d", debug_from));
@@ -749,6 +806,7 @@ module frag_tb;
     if (test_name == "all" || test_name == "full") test_full();
     if (test_name == "all" || test_name == "clear") test_clear();
     if (test_name == "all" || test_name == "random") test_random(400);
+    if (test_name == "all" || test_name == "starts") test_starts();
     // Link acks held back: the data must stay right, gaps are only counted
     if (test_name == "all" || test_name == "stall") begin
       link_stall_percent = 30;
