@@ -273,6 +273,12 @@ issued in cycle 4 returns in cycle 8, which leaves about four cycles. The
 bench measures the latency at both divider phases
 (``bench_grant_to_header_cycles``).
 
+One start is held back by a beat. When the head is on the last byte of a
+cell and its frame has two bytes left, the aligner does not load the first
+header beat in cycle 5 (see "Chain walk"). At the earlier divider phase the
+header then leaves at the end of cycle 8, which is still within the limit
+of 9. At the later phase it leaves at the end of cycle 7 as before.
+
 Context update and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -327,6 +333,60 @@ cycle 12 (hop requested in cycle 4, link data in 7, word 0 read in 8, data in
 frames, so two hops precede the length read and the walk ends about cycle 16.
 Both leave the next header on time.
 
+The walk must also stay ahead of its own segment's data beats, and this is
+hardest at the start, where the walk begins with the header only six cycles
+away. With the header launched at the end of cycle 6, data byte k goes out in
+the beat loaded in cycle 13 + 2 x floor(k/2), so its bank read must be issued
+by cycle 8 + 2 x floor(k/2). A later header, at the other divider phase or
+behind a running segment, only adds time. The first five bytes of a new frame
+(the prespan) are read without waiting for its length. Byte 5 and the rest of
+the frame wait for it, so a length read issued in cycle t gives the read of
+byte 5 in cycle t + 6 (length back in t + 4, span written in t + 5). With p
+data bytes before the new frame (its POINTER), the starts compare as follows.
+
+.. list-table:: Reads at the start of a segment
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - start
+     - length read
+     - byte 5 read
+     - data byte
+     - read due by
+   * - head at the start of a frame
+     - 3
+     - 9
+     - 5
+     - 12
+   * - frame ends in the head cell
+     - 6
+     - 12
+     - p + 5, p >= 1
+     - 14 or later
+   * - frame ends in the next cell, p >= 3
+     - 9
+     - 15
+     - p + 5
+     - 16 or later
+   * - frame ends in the next cell, p = 2
+     - 9
+     - 15
+     - 7
+     - 14
+
+The last row is a head on the last byte of a cell (offset 31) with two bytes
+left in its frame. It misses by one cycle, which at the earlier divider phase
+would leave the eighth beat without its second byte and drop eg_valid inside
+the segment. The fragmenter therefore raises ``delay_start`` in cycle 5 for
+this start, found from the update register in cycle 4, and the aligner then
+holds the first header beat for that cycle. The header leaves at the end of
+cycle 8 and every deadline moves two cycles later. Behind the new frame the
+walk gains time, because a 6-byte frame costs five cycles of walk (a length
+read and a span) and gives six cycles of egress. The budget thus covers the data
+beats of every segment as well as the next grant's header. The fragmenter's
+unit bench checks every head offset with 0 to 4 bytes left at both phases,
+and bench run ``segment_gap`` checks the offset 31 start at the pins.
+
 In steady state a hop covers up to 32 bytes every three cycles, about 11 bytes a
 cycle, against the egress's one byte. With 6-byte frames it covers 2 bytes a
 cycle, which is still twice the egress rate.
@@ -351,6 +411,10 @@ says which bytes of the word belong to the segment. The aligner shifts them
 into 16-bit beats across cell and frame boundaries, appends 0x00 fill until the
 segment has G bytes, and pads the last beat with 0x00 when G is odd. It grants
 the fragmenter credits for bank reads so that its buffer never overflows.
+When ``delay_start`` is high, which happens only in cycle 5 of a segment that
+starts with a slow walk, the aligner does not load that segment's first header
+beat in that cycle. It never holds a beat once a segment has begun, so every
+segment leaves as ceil(G/2) contiguous beats.
 
 The egress registers for eg_valid, eg_sos and eg_data are clocked by
 eg_clk_div, and eg_clk comes from the same divider through the same pad type,
