@@ -260,7 +260,10 @@ Latency
 
 For a grant that meets an empty grant queue and an idle egress, the first
 header beat is launched by the sixth or seventh clk_core edge after the end of
-cycle 0, depending on the phase of eg_clk, and the limit is nine cycles. Back
+cycle 0, depending on the phase of eg_clk, and the limit is nine cycles. A
+segment whose head is on the last byte of a cell, with two bytes of its frame
+left, starts on the eighth edge at the earlier phase, so that its data beats
+follow the header without a gap. Back
 to back grants down to 16 bytes leave no idle beat between their segments while
 grants are queued.
 

@@ -89,7 +89,7 @@ the typical corner.
 | egress output delay | 8.8 ns before eg_clk, 8 pF | r1: setup and hold met on every egress output at every corner | sign-off | met, not signed off |
 | SPI | 10 MHz, synchronised | test=spi passes; crossings pass | bench; sign-off | closed at RTL |
 | modes | func, scan, bist | r1: sdc, constrained, exceptions and crossings pass in all three | sign-off | met |
-| grant to segment header | at most 9 cycles | 7 | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7 | closed at RTL |
+| grant to segment header | at most 9 cycles | 7; 8 for a head on a cell's last byte with two bytes of its frame left | `bench_grant_to_header_cycles`; tests/latency gives 6 or 7; bench run segment_gap | closed at RTL |
 | back-to-back 16-byte grants | no idle egress beat | 0 | `bench_egress_idle_beats` | closed at RTL |
 | line-rate burst that fits | ing_xoff never high | 0 cycles | `bench_ingress_xoff_cycles` | closed at RTL |
 | bench on the netlist | every run, BIST included | r1: gatesim passes (24 of 24 items) | sign-off | met |
