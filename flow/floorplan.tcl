@@ -51,6 +51,16 @@ set extra_height [expr {($die_aspect - 1.0) * 2.0 * $margin}]
 set core_width [expr {(-$extra_height + sqrt($extra_height ** 2 + 4.0 * $die_aspect * $core_area)) / (2.0 * $die_aspect)}]
 set die_width [expr {ceil($core_width + 2.0 * $margin)}]
 
+# The outline is frozen with the RTL at 2249 um wide, which meets the die area
+# limit. Later RTL changes keep it while the derived width stays within 1% of
+# it, and the utilization follows their cell area.
+set frozen_die_width 2249
+if {abs($die_width - $frozen_die_width) > 0.01 * $frozen_die_width} {
+  flow_fail [format "derived die width %.0f um is more than 1%% from the frozen %d um" $die_width $frozen_die_width]
+}
+puts [format "  derived die width   %10.0f um, frozen at %d um" $die_width $frozen_die_width]
+set die_width $frozen_die_width
+
 # The north signal pads must fit the west half of their side
 set signal_pad_width [expr {[[[ord::get_db] findMaster sg13g2_IOPadIn] getWidth] / double($dbu)}]
 set north_signal_count [llength [lsearch -all -inline -not -regexp [dict get $pad_sides north] {^(io)?v(dd|ss)[0-9]$}]]
@@ -75,7 +85,9 @@ puts [format "  plus keep-out       %10.0f um2 = core %.0f um2" $keepout_area $c
 puts [format "  margin per side     %10.0f um (seal ring and bond pad %.0f, pads %.0f, core ring %.0f)" \
   $margin $sealring_and_bondpad_um $pad_depth_um $core_ring_space_um]
 puts [format "  core                %.2f x %.2f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-puts [format "  die                 %.0f x %.0f um (height / width %.3f)" $die_width $die_height [expr {$die_height / $die_width}]]
+puts [format "  die                 %.0f x %.0f um (height / width %.3f)" $die_width $die_height [expr {double($die_height) / $die_width}]]
+puts [format "  utilization         %.2f%% of the core less the keep-out" \
+  [expr {100.0 * ($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $keepout_area)}]]
 if {$widened ne ""} {
   puts $widened
 }
