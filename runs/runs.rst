@@ -715,3 +715,36 @@ and extraction. A record of each deciding run is in this folder.
      - 777,278
      - 779
      - Thirteenth back-end pass
+   * - t1
+     - 93a6caa (grant, commit and INGRESS_RESET mends), flow of 59700ed, 8 threads
+     - every stage to global route with its repairs; stopped by hand in detailed routing once rc6 started
+     - -0.165 (global route after repair, tdo; registers met)
+     - -0.2
+     - +0.012 (global route)
+     - 0
+     - not run
+     - n/a
+     - 720 (hold stages)
+     - Fourteenth back-end pass
+   * - rc6
+     - e2b702d (all four datapath mends), ``make signoff`` from a clean clone, 8 threads
+     - floorplan to the route stage; stopped by hand: the derived die, 2250 x 3150 um, was over the die area limit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - Fourteenth back-end pass
+   * - rc7
+     - 1a27636 (all four datapath mends, outline frozen), ``make signoff`` from a clean clone, 8 threads
+     - every stage to the GDS, full ``signoff run`` with ``--record``; own checks on its build beside it
+     - +0.015 (sign-off, registers; tdo -0.094 under its pending row)
+     - -0.094 (sign-off, func: tdo)
+     - -1.012 (sign-off, scan, slow, scan_en to ingress SCE pins); +0.043 (func, fast)
+     - 0
+     - every rule passes; LVS passes
+     - 782,416
+     - 942
+     - Fourteenth back-end pass
