@@ -197,6 +197,10 @@ scan mode at every corner, and the clocks row, ``slew/*/typ_1p20V_25C``,
 every clock pin at the typical corner, so each is wider than its miss and
 each run record must list what fails under it.
 
+``signoff run --only slack,clocks`` on rc7's build with the two rows in
+place read both checks OPEN (slack 57 of 63 items, clocks 27 of 30), so
+the rows match their items.
+
 Scan-mode hold on scan_en
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
