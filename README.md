@@ -146,9 +146,9 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, every
 run of the testbench (`make bench`: sign-off's bench takes twelve runs at
 most, and four more are the datapath repairs' runs), the in-chip latency test, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan check with its seen
-failure. It took 11 minutes on 8 threads on a clean clone of a11aa8c
-(release 1.0), and 7 minutes through `.ci/run` with an empty HOME on a
-clean clone of 4558f38.
+failure. Through `.ci/run` with an empty HOME it took 7 minutes on a
+clean clone of 4558f38, and 12 min 36 s on a clean clone of 78fa0b4 while
+a sign-off run shared the machine.
 
 Other targets: `make bench` and `make bench-bad` (the testbench runs alone,
 and its RTL monitors on faulty copies), the flow stages
