@@ -202,6 +202,82 @@ proc eco_reset_bypass_delays {target} {
   return $added
 }
 
+# Scan enable's hold in scan mode. The tester drives scan_en against clk_core
+# (0 ns early at the pin), and in scan mode clk_core reaches every scanned
+# register, the ingress and egress registers through the test-mode muxes,
+# 4.7 to 5.9 ns after its pin at the slow corner. The scan hold stage puts
+# delay cells at the root of scan_en's tree for that, but the route stage's
+# electrical repairs, which time only the functional mode, speed the tree up
+# again: on run rc7 they made the last of those delay cells a sg13g2_buf_4,
+# added two sg13g2_buf_8 wire buffers and sized the fanout buffers up, and
+# sign-off read scan-mode hold from scan_en at -1.012 ns (slow, 550 SCE pins,
+# ingress registers first) and -0.503 ns (fast, 1,448).
+#
+# This session holds the functional constraints, in which scan_en has no
+# delay and so no hold check. eco_scan_enable_constraints gives it one:
+# 0 ns minimum input delay against clk_core, which times the core registers'
+# SCE pins through the same tree and clock gates as in scan mode, and a
+# second against ing_clk, which times the ingress registers: in this mode
+# they are clocked by ing_clk through the same mux and tree, whose latency
+# on run rc7's routed database was 0.46 ns longer at the slow corner and
+# 0.08 ns longer at the fast one than clk_core's through the mux's test
+# input, so the check is that much stricter than scan mode's. The egress
+# registers (eg_clk_div here) stay out, as this session keeps no hold check
+# into the egress clocks. No maximum delay is set, so no setup path starts at
+# scan_en here; in scan mode its setup had 17.6 ns to spare on run rc7.
+proc eco_scan_enable_constraints {} {
+  set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+  set_input_delay -clock ing_clk -min 0.0 -add_delay [get_ports scan_en]
+}
+
+# Worst hold slack from scan_en over both corners, under the constraints above
+proc eco_scan_enable_hold {} {
+  set worst ""
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    flow_fail "no hold path from scan_en"
+  }
+  return $worst
+}
+
+# Delay cells at the root of scan_en's tree, between its pad and the first
+# cell behind it, until the worst hold slack from scan_en reaches the target
+# (ns), at most the given number. A cell at the root delays every SCE pin
+# alike; hold repair at the pins would need a cell on each of some 300 leaf
+# nets. Returns the number of delay cells.
+proc eco_scan_enable_delays {target most} {
+  set block [ord::get_db_block]
+  set net [[[flow_port_pad scan_en] findITerm p2c] getNet]
+  set before [eco_scan_enable_hold]
+  set added 0
+  while {[eco_scan_enable_hold] < $target} {
+    if {$added >= $most} {
+      puts [format "scan_en: hold %.3f ns after %d delay cells, short of %.3f ns" \
+        [eco_scan_enable_hold] $added $target]
+      break
+    }
+    set loads [eco_sinks $net]
+    if {![llength $loads]} {
+      flow_fail "scan_en's pad drives no cell"
+    }
+    set pins [lmap load $loads {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    eco_touch $net
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name scan_enable_delay_$added -net_name scan_enable_delay_${added}_net
+    incr added
+  }
+  puts [format "scan_en: hold %.3f ns, %.3f ns after %d delay cells" $before [eco_scan_enable_hold] $added]
+  return $added
+}
+
 # Slew at the SRAMs' inputs. Their Liberty allows 0.595 ns at the slow
 # corner; sign-off's extraction (maximum RC) read 11% more slew than this
 # session's on run v1, where five data inputs were driven by sg13g2_buf_2 and
@@ -457,6 +533,7 @@ proc eco_figures {stream prefix} {
     set removal [expr {min($removal, [get_property $path_end slack])}]
   }
   set_case_analysis 0 [get_ports test_mode]
+  set scan_enable [eco_scan_enable_hold]
   lassign [eco_electrical_misses] cap slew
   puts $stream [format "${prefix}setup_wns_ns %.3f" $setup]
   puts $stream [format "${prefix}setup_wns_but_tdo_ns %.3f" $inner]
@@ -465,6 +542,7 @@ proc eco_figures {stream prefix} {
   puts $stream [format "${prefix}scan_input_setup_ns %.3f" $head_setup]
   puts $stream [format "${prefix}scan_input_hold_ns %.3f" $head_hold]
   puts $stream [format "${prefix}reset_test_removal_ns %.3f" $removal]
+  puts $stream [format "${prefix}scan_enable_hold_ns %.3f" $scan_enable]
   puts $stream "${prefix}capacitance_misses $cap"
   puts $stream "${prefix}slew_misses $slew"
   flush $stream
@@ -491,6 +569,7 @@ proc eco_round {stream} {
   unset_path_exceptions -hold -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n] -to [get_clocks {ing_clk tck}]
   set_input_delay -clock clk_core -min -0.15 [get_ports rst_n]
+  eco_scan_enable_constraints
 
   # Parasitics. The estimator marks a net stale when the database changes
   # under it, and the resizer's commands stop with EST-0104 (inconsistent
@@ -524,6 +603,7 @@ proc eco_round {stream} {
   read_spef $flow_build/route_eco_before.spef
 
   puts $stream "reset_bypass_delay_cells [eco_reset_bypass_delays 0.1]"
+  puts $stream "scan_enable_delay_cells [eco_scan_enable_delays 0.15 8]"
 
   # Setup on the extracted wires, by sizing up alone: on run rc5 the repairs
   # at global route left u_frag.segment_read_flow[1] to u_frag.backlog[239]
@@ -576,6 +656,17 @@ proc eco_round {stream} {
       dict set clock_nets_before [$net getName] [llength [net_sinks $net]]
     }
   }
+  # Clock pins' slew. Sign-off holds registers' clock pins to 150 ps at the
+  # typical corner. On run rc7 the leaf buffer (sg13g2_buf_16) under a clock
+  # gate in u_frag drove four registers spread over 600 um of one column, and
+  # u_frag.backlog[967]/CLK read 185 ps at the slow corner on this session's
+  # extraction and 165 ps at sign-off's typical one; the clock tree stage's
+  # far-sink twins had not taken it, as its slew on the placement's estimate
+  # was under their 0.13 ns. Here the extraction decides: a register clock
+  # pin over 0.15 ns at the slow corner gets a twin of its leaf buffer among
+  # the far sinks, as in the clock tree stage.
+  set far_twins [flow_twin_far_sinks clock_eco_far 0.15 150]
+  puts $stream "clock_far_sink_twins $far_twins"
   set twins 0
   for {set round 0} {$round < 4} {incr round} {
     set made [flow_twin_clock_drivers clock_eco_twin_$round]
