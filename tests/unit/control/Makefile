@@ -37,10 +37,12 @@ $(BUILD)/obj/Vcontrol_tb: control_tb.sv $(RTL)
 	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) $(RTL) $(KIT_MODELS) control_tb.sv > $(BUILD)/verilator.log 2>&1 || (tail -40 $(BUILD)/verilator.log; false)
 
-# Four-state run in Icarus: the same checks, and X values show up as mismatches
+# Four-state run in Icarus: the same checks, and X values show up as mismatches.
+# An input left open floats here but reads 0 in Verilator, so the run stops on one.
 sim4: control_tb.sv $(RTL)
 	mkdir -p $(BUILD)
-	iverilog -g2012 -DFUNCTIONAL -s control_tb -o $(BUILD)/control_tb.vvp $(RTL) $(KIT_MODELS) control_tb.sv > $(BUILD)/iverilog.log 2>&1 || (grep -v sorry $(BUILD)/iverilog.log | tail -20; false)
+	iverilog -g2012 -Wportbind -DFUNCTIONAL -s control_tb -o $(BUILD)/control_tb.vvp $(RTL) $(KIT_MODELS) control_tb.sv > $(BUILD)/iverilog.log 2>&1 || (grep -v sorry $(BUILD)/iverilog.log | tail -20; false)
+	! grep "dangling input port" $(BUILD)/iverilog.log
 	vvp -n $(BUILD)/control_tb.vvp | tee $(BUILD)/sim4.log
 	grep -q "control_tb PASSED" $(BUILD)/sim4.log
 

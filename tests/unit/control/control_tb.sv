@@ -84,6 +84,7 @@ module control_tb;
   logic [31:0] flow_bytes_in = '0;
   logic [31:0] flow_bytes_out = '0;
   logic [7:0] events = '0;
+  logic grant_invalid = 1'b0;
   int strobe_count = 0;
   int select_writes = 0;
 
@@ -100,7 +101,7 @@ module control_tb;
     .event_frame_in(events[0]), .event_drop_room(events[1]),
     .event_drop_length(events[2]), .event_drop_off(events[3]),
     .event_abort(events[4]), .event_grant_in(events[5]),
-    .event_grant_drop(events[6]), .event_segment(events[7])
+    .event_grant_drop(events[6]), .event_grant_invalid(grant_invalid), .event_segment(events[7])
   );
 
   // Live backlog, and per-flow snapshots taken at the select strobe
@@ -187,7 +188,7 @@ module control_tb;
     logic [63:0] dout_q;
 
     skagit_sram_1p #(.WORDS(1024), .BITS(64)) u_sram (
-      .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+      .clk(clk), .scan_en(1'b0), .test_mode(test_mode), .chip_idle(chip_idle),
       .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(10'd0), .din(64'd0), .dout_q(dout_q),
       .bist(bist_g0), .bist_mismatch(mismatch_g0[b])
     );
@@ -197,7 +198,7 @@ module control_tb;
     logic [15:0] dout_q;
 
     skagit_sram_1p #(.WORDS(1024), .BITS(16)) u_sram (
-      .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+      .clk(clk), .scan_en(1'b0), .test_mode(test_mode), .chip_idle(chip_idle),
       .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(10'd0), .din(16'd0), .dout_q(dout_q),
       .bist(bist_g1), .bist_mismatch(mismatch_g1[m])
     );
@@ -207,7 +208,7 @@ module control_tb;
     logic [63:0] dout_q;
 
     skagit_sram_1p #(.WORDS(64), .BITS(64)) u_sram (
-      .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+      .clk(clk), .scan_en(1'b0), .test_mode(test_mode), .chip_idle(chip_idle),
       .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(6'd0), .din(64'd0), .dout_q(dout_q),
       .bist(bist_g2), .bist_mismatch(mismatch_g2[m])
     );
@@ -216,7 +217,7 @@ module control_tb;
   logic [31:0] grantq_dout_q;
 
   skagit_sram_2p u_grantq (
-    .clk(clk), .test_mode(test_mode), .chip_idle(chip_idle),
+    .clk(clk), .scan_en(1'b0), .test_mode(test_mode), .chip_idle(chip_idle),
     .write_men(1'b0), .write_addr(8'd0), .write_data(32'd0),
     .read_men(1'b0), .read_addr(8'd0), .dout_q(grantq_dout_q),
     .bist(bist_g3), .bist_mismatch(mismatch_g3)
