@@ -184,6 +184,18 @@ module control_tb;
     .req(bist_g3), .mismatch(mismatch_g3), .done(bist_done[3]), .fail(bist_fail[8])
   );
 
+  // The wrappers' read and BIST enable flags have no reset and load only a
+  // value that differs from their own, so an X start never clears in Icarus.
+  // Silicon clears either power-up value in the first clock after reset, so
+  // each flag starts at a random value, or at the value of +power_up=0 or 1.
+  function automatic logic [1:0] power_up_flags();
+    int value;
+    if ($value$plusargs("power_up=%d", value)) begin
+      return {2{value[0]}};
+    end
+    return 2'($urandom);
+  endfunction
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [63:0] dout_q;
 
@@ -192,6 +204,8 @@ module control_tb;
       .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(10'd0), .din(64'd0), .dout_q(dout_q),
       .bist(bist_g0), .bist_mismatch(mismatch_g0[b])
     );
+
+    initial {u_sram.read_q, u_sram.bist_en_q} = power_up_flags();
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_link_free
@@ -202,6 +216,8 @@ module control_tb;
       .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(10'd0), .din(16'd0), .dout_q(dout_q),
       .bist(bist_g1), .bist_mismatch(mismatch_g1[m])
     );
+
+    initial {u_sram.read_q, u_sram.bist_en_q} = power_up_flags();
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_context
@@ -212,6 +228,8 @@ module control_tb;
       .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(6'd0), .din(64'd0), .dout_q(dout_q),
       .bist(bist_g2), .bist_mismatch(mismatch_g2[m])
     );
+
+    initial {u_sram.read_q, u_sram.bist_en_q} = power_up_flags();
   end
 
   logic [31:0] grantq_dout_q;
@@ -222,6 +240,8 @@ module control_tb;
     .read_men(1'b0), .read_addr(8'd0), .dout_q(grantq_dout_q),
     .bist(bist_g3), .bist_mismatch(mismatch_g3)
   );
+
+  initial {u_grantq.read_q, u_grantq.bist_en_q} = power_up_flags();
 
   // Fault model: stuck-at-1 cells, forced after every clock edge while enabled
   logic fault_on = 1'b0;

@@ -51,10 +51,10 @@ other slack miss fails sign-off.
 Also open: clk_core's skew at the registers (1.311 ns on rc7) and the
 cell area after routing (782,416 um2) are over the aims of 1.0 ns and
 770,000 um2 set for the next release. The control unit bench's four-state
-run (`make sim4` in `tests/unit/control`, in Icarus) fails in four sections,
-as it does on release 1.0's RTL, and no make target runs it. A segment that
-carries only its frame's last two bytes from a cell's last byte is held a
-beat although it need not be (8 cycles to its header, within the 9). The
+run (`make sim4` in `tests/unit/control`, in Icarus) passes, but no make
+target runs it. A segment that carries only its frame's last two bytes from
+a cell's last byte is held a beat although it need not be (8 cycles to its
+header, within the 9). The
 next step is a scan-mode hold repair on the extracted wires in the route
 stage, then a clean `make signoff`.
 
