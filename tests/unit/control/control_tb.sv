@@ -471,6 +471,15 @@ module control_tb;
     events = '0;
   endtask
 
+  task automatic pulse_invalid(input logic with_drop, input int cycles);
+    @(negedge clk);
+    grant_invalid = 1'b1;
+    events[6] = with_drop;
+    repeat (cycles) @(negedge clk);
+    grant_invalid = 1'b0;
+    events[6] = 1'b0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // TAP driver: TMS and TDI change after the falling edge, TDO is sampled
   // just before the rising edge.
@@ -795,6 +804,11 @@ module control_tb;
     spi_write(7'h08, 16'h1234);
     expect_read(7'h08, 16'h0000, "counter 2 cleared");
     expect_read(7'h09, 16'd6, "counter 3 kept");
+    // Invalid grants count as dropped, two in a cycle with a full-queue drop
+    spi_write(7'h0C, 16'h0000);
+    pulse_invalid(1'b0, 2);
+    pulse_invalid(1'b1, 3);
+    expect_read(7'h0C, 16'd8, "counter 6 after 2 invalid grants and 3 cycles with both drops");
     // Saturation at 0xFFFF
     pulse_events(8'hFF, 65540);
     for (int i = 0; i < 8; i++) begin
@@ -849,6 +863,15 @@ module control_tb;
     spi_write(7'h03, 16'h0002);
     spi_write(7'h04, 16'h0001);
     expect_read(7'h03, 16'h0000, "IRQ_STATUS empty");
+    // An invalid grant sets GRANT_DROP
+    pulse_invalid(1'b0, 1);
+    repeat (2) @(posedge clk);
+    #1;
+    check(irq_n === 1'b0, "irq_n low for an invalid grant");
+    expect_read(7'h03, 16'h0001, "IRQ_STATUS GRANT_DROP for an invalid grant");
+    spi_write(7'h03, 16'h0001);
+    expect_read(7'h03, 16'h0000, "IRQ_STATUS empty after W1C of the invalid grant");
+    check(irq_n === 1'b1, "irq_n high after W1C of the invalid grant");
     section("SPI interrupt status", errors_at_start);
   endtask
 
