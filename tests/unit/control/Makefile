@@ -20,8 +20,10 @@ KIT_MODELS := \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+THREADS ?= 4
+
 # The pad cells' pad pins are inout, so Verilator sees the chip inputs as driven
-VERILATOR_FLAGS := --binary --timing --assert -j 0 +define+FUNCTIONAL \
+VERILATOR_FLAGS := --binary --timing --assert -j $(THREADS) +define+FUNCTIONAL \
   -Wno-fatal -Wno-ASSIGNIN -Wno-PINMISSING -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   --top-module control_tb -Mdir $(BUILD)/obj
 
