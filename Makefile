@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 THREADS ?= 8
 CONFIG := signoff/skagit_chip.toml
 
-.PHONY: all ci ci-function ci-flow signoff lock latency clean unit-frag unit-frag-bad
+.PHONY: all ci ci-function ci-flow signoff lock latency clean unit-frag unit-frag-bad unit-control
 
 all: place
 
@@ -33,11 +33,16 @@ ci-function: lock
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) bench THREADS=$(THREADS)
 	$(MAKE) latency
+	$(MAKE) unit-control THREADS=$(THREADS)
 
 ci-flow:
 	$(MAKE) place THREADS=$(THREADS)
 	signoff run $(CONFIG) --early build/flow/place.odb -j $(THREADS) --out build/signoff/ci-early
 	$(MAKE) check-floorplan check-floorplan-bad THREADS=$(THREADS)
+
+# The control unit bench, two-state in Verilator and four-state in Icarus
+unit-control:
+	$(MAKE) -C tests/unit/control sim sim4 THREADS=$(THREADS)
 
 # The fragmenter's unit bench, whose release_full run fills the release FIFO,
 # and its seen failure with no free-list push held back
