@@ -119,3 +119,9 @@ task automatic test_grant_turn();
   end
   check_counters("grant_turn");
 endtask
+
+// Short form for the xoff run, which by its end takes every cell from the free list
+task automatic grant_turn_short();
+  grant_turn_case(289, RESOLVE_BAD_FLOW);
+  grant_turn_case(291, RESOLVE_CUT_BEFORE_LENGTH);
+endtask
