@@ -21,42 +21,45 @@ always @(posedge clk_core) begin
 end
 `endif
 
-task automatic test_short_frames();
+// A grant on flow 1, whose backlog is 6-byte frames, and from the first beat
+// of its segment count 6-byte frames on flow 2 at line rate
+task automatic short_frames_during_segment(input int count, input int grant_size, input string label);
   real cycles_per_frame;
 
-  wait_ingress_ready();
-  repeat (300) send(make_frame(1, 6));
-  host_wait_idle();
-  settle(200);
-  spi_expect(REG_FRAMES_IN, 16'd300, "short_frames: flow 1 committed");
-
-  // Flow 2 at line rate from the first beat of the flow 1 segment
-  send(make_grant(1, 4096));
+  send(make_grant(1, grant_size));
   short_frames_commits = 0;
   short_frames_measuring = 1;
   wait_segment_start();
-  repeat (300) send(make_frame(2, 6));
+  repeat (count) send(make_frame(2, 6));
   host_wait_idle();
   wait_segments_done();
   short_frames_measuring = 0;
   if (xoff_high_cycles != 0) begin
-    fail($sformatf("short_frames: ing_xoff high for %0d cycles", xoff_high_cycles));
+    fail($sformatf("%s: ing_xoff high for %0d cycles", label, xoff_high_cycles));
   end
 
 `ifdef SKAGIT_RTL_MONITORS
   if (short_frames_commits > 1) begin
     cycles_per_frame = real'(short_frames_last - short_frames_first) / real'(short_frames_commits - 1);
-    $display("short_frames: %0d flow 2 frames committed during the segment, %0.3f core cycles per frame",
-             short_frames_commits, cycles_per_frame);
+    $display("%s: %0d flow 2 frames committed during the segment, %0.3f core cycles per frame",
+             label, short_frames_commits, cycles_per_frame);
     if (cycles_per_frame > 5.2) begin
-      fail($sformatf("short_frames: the enqueue takes %0.3f core cycles per 6-byte frame, the bus sends one every 5.12",
-                     cycles_per_frame));
+      fail($sformatf("%s: the enqueue takes %0.3f core cycles per 6-byte frame, the bus sends one every 5.12",
+                     label, cycles_per_frame));
     end
   end else begin
-    fail($sformatf("short_frames: %0d flow 2 frames committed during the segment", short_frames_commits));
+    fail($sformatf("%s: %0d flow 2 frames committed during the segment", label, short_frames_commits));
   end
 `endif
+endtask
 
+task automatic test_short_frames();
+  wait_ingress_ready();
+  repeat (300) send(make_frame(1, 6));
+  host_wait_idle();
+  settle(200);
+  spi_expect(REG_FRAMES_IN, 16'd300, "short_frames: flow 1 committed");
+  short_frames_during_segment(300, 4096, "short_frames");
   spi_expect(REG_FRAMES_IN, 16'd600, "short_frames: frames committed");
   drain_flow(2);
   wait_segments_done();
