@@ -127,10 +127,31 @@ task automatic reset_clear_reconcile(input string label, input realtime hold_tim
   $display("%s: %0d frames and %0d grants lost, FRAMES_ABORTED +%0d", label, lost_frames, lost_grants, aborted);
 endtask
 
+// Hold, then clear; the host begins nothing until the ingress is ready again
+task automatic reset_clear_hold(input string label, input int cut_frames, input int aborted_expected,
+                                input host_message grants[$]);
+  realtime hold_time;
+
+  hold_time = $realtime + 23.5 * 2.0 * SPI_HALF;
+  spi_write(REG_CONTROL, 16'h0003);
+  host_cancel_queued();
+  host_ready = 0;
+  host_wait_idle();
+  wait_xoff(1'b1, label);
+  settle(40);
+  spi_write(REG_CONTROL, 16'h0001);
+  wait_ingress_ready();
+  for (int i = grants.size() - 1; i >= 0; i--) begin
+    if (grants[i].grant.end_time == 0.0) begin
+      grants.delete(i);
+    end
+  end
+  reset_clear_reconcile(label, hold_time, cut_frames, aborted_expected, grants);
+endtask
+
 task automatic reset_clear_round(input int round);
   host_message message;
   host_message grants[$];
-  realtime hold_time;
   int cut_frames;
   string label;
 
@@ -185,22 +206,7 @@ task automatic reset_clear_round(input int round);
     end
   endcase
 
-  // Hold, then clear; the host begins nothing until the ingress is ready again
-  hold_time = $realtime + 23.5 * 2.0 * SPI_HALF;
-  spi_write(REG_CONTROL, 16'h0003);
-  host_cancel_queued();
-  host_ready = 0;
-  host_wait_idle();
-  wait_xoff(1'b1, label);
-  settle(40);
-  spi_write(REG_CONTROL, 16'h0001);
-  wait_ingress_ready();
-  for (int i = grants.size() - 1; i >= 0; i--) begin
-    if (grants[i].grant.end_time == 0.0) begin
-      grants.delete(i);
-    end
-  end
-  reset_clear_reconcile(label, hold_time, cut_frames, (round == 1) ? 1 : -1, grants);
+  reset_clear_hold(label, cut_frames, (round == 1) ? 1 : -1, grants);
 
   // Traffic after the clear
   for (int i = 0; i < 6; i++) begin
@@ -229,6 +235,59 @@ task automatic test_ingress_reset_clear();
 `ifdef SKAGIT_RTL_MONITORS
   if (reset_clear_holds != 4) begin
     fail($sformatf("ingress_reset_clear: the monitor saw ingress_hold rise %0d times, not 4", reset_clear_holds));
+  end
+`endif
+endtask
+
+
+// Short form for the resets run, which must call it with every flow empty.
+// The hold lands in a stream of 6-byte frames on flow 22 and 16-byte grants
+// on flows 0 to 7, behind a segment of the empty flow 15 with grants queued.
+// The probe frames share one flow, so that one FLOW_FRAMES read finds the
+// ones the hold took.
+task automatic ingress_reset_clear_short();
+  host_message message;
+  host_message grants[$];
+  int holds_before;
+  string label;
+
+  label = "resets: INGRESS_RESET in a stream";
+  holds_before = reset_clear_holds;
+  reset_clear_watch = 1;
+
+  for (int f = 0; f < 8; f++) begin
+    send(make_frame(f, 40 + f));
+  end
+  host_wait_idle();
+  settle(100);
+  send(make_grant(15, 600));
+  for (int f = 4; f < 8; f++) begin
+    send(make_grant(f, 24));
+  end
+
+  for (int i = 0; i < 60; i++) begin
+    send(make_frame(22, 6));
+    if (i % 3 == 2) begin
+      message = make_grant(i % 8, 16);
+      grants.push_back(message);
+      send(message);
+    end
+  end
+  wait_frame_position(0);
+  #(363.7);
+  reset_clear_hold(label, 0, -1, grants);
+  reset_clear_watch = 0;
+
+  for (int f = 0; f < NUM_FLOWS; f++) begin
+    drain_flow(f);
+  end
+  wait_segments_done();
+  settle(50);
+  spi_expect(REG_FREE_CELLS, 16'(SHARED_CELLS), $sformatf("%s: free cells", label));
+`ifdef SKAGIT_RTL_MONITORS
+  if (reset_clear_holds != holds_before + 1) begin
+    fail($sformatf("%s: the monitor saw ingress_hold rise %0d times, not once", label,
+                   reset_clear_holds - holds_before));
   end
 `endif
 endtask
