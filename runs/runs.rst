@@ -748,3 +748,14 @@ and extraction. A record of each deciding run is in this folder.
      - 782,416
      - 942
      - Fourteenth back-end pass
+   * - rc8
+     - 40b49c5 (rc7's RTL, route ECO round with scan_en's hold and far clock sinks), ``make signoff`` from a clean clone, 8 threads
+     - every stage to the GDS, full ``signoff run`` with ``--record``, own checks
+     - +0.016 (sign-off, registers; tdo -0.094 under its pending row)
+     - -0.094 (sign-off, func: tdo)
+     - +0.043 (sign-off, func and bist, fast); scan +0.060 (fast)
+     - 0
+     - every rule passes; LVS passes
+     - 782,527
+     - 942
+     - Fifteenth back-end pass
