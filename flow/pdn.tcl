@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The mesh reaches the rails through via stacks, which the keep-out avoids
 # because it has no rails.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 6.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 6.0 -core_offsets 6.0 \
   -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 6.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
