@@ -39,6 +39,7 @@ ci-flow:
 	$(MAKE) place THREADS=$(THREADS)
 	signoff run $(CONFIG) --early build/flow/place.odb -j $(THREADS) --out build/signoff/ci-early
 	$(MAKE) check-floorplan check-floorplan-bad THREADS=$(THREADS)
+	$(MAKE) check-tm2-placed check-tm2-bad THREADS=$(THREADS)
 
 # The control unit bench, two-state in Verilator and four-state in Icarus
 unit-control:
@@ -62,7 +63,7 @@ unit-frag-bad:
 # runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad check-scan-chains-bad check-scan-reorder-bad check-scan-enable-bad check-final check-floorplan-bad \
   xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad power-ratio power-ratio-bad gate-coverage gate-coverage-bad check-keepout check-keepout-bad \
-  bist-log bist-log-bad bench bench-bad unit-frag unit-frag-bad hold-cells hold-cells-bad area-report area-report-bad
+  check-tm2 check-tm2-bad bist-log bist-log-bad bench bench-bad unit-frag unit-frag-bad hold-cells hold-cells-bad area-report area-report-bad
 
 signoff:
 	$(MAKE) finish THREADS=$(THREADS)

@@ -127,6 +127,39 @@ check-keepout-bad:
 	grep -q "^KEEPOUT FAIL: 3 layers below TopMetal1 in the keep-out" $(KEEPOUT_LOGS)/keepout_bad.log
 	@echo "check_keepout failed on the bad layout, as it must"
 
+# TopMetal2 space beside lines wider than 5 um (the kit's TM2.bR), on the
+# final GDS, which the finishing stage writes, and on the placed database in CI
+TM2_GDS ?= build/flow/final.gds
+TM2_LOGS ?= build/checks
+
+.PHONY: check-tm2 check-tm2-placed check-tm2-bad
+
+check-tm2:
+	@mkdir -p $(TM2_LOGS)
+	$(PYTHON_EXE) scripts/tm2/check_tm2.py --gds $(TM2_GDS) --top skagit_chip > $(TM2_LOGS)/tm2.log 2>&1 || true
+	@cat $(TM2_LOGS)/tm2.log
+	@grep -q "^TM2 PASS" $(TM2_LOGS)/tm2.log
+
+check-tm2-placed: build/flow/place.odb
+	@mkdir -p $(TM2_LOGS)
+	rm -f $(TM2_LOGS)/tm2_placed.gds
+	DB=build/flow/place.odb OUT=$(TM2_LOGS)/tm2_placed.gds $(FLOW_OPENROAD) scripts/tm2/stream_db.tcl \
+	  > $(TM2_LOGS)/tm2_placed_stream.log 2>&1 || { tail -5 $(TM2_LOGS)/tm2_placed_stream.log; exit 1; }
+	$(MAKE) check-tm2 TM2_GDS=$(TM2_LOGS)/tm2_placed.gds
+
+# A small layout with one pair of 10 um lines 4 um apart over 200 um, and
+# three pairs that meet the rule
+check-tm2-bad:
+	@mkdir -p $(TM2_LOGS)
+	$(PYTHON_EXE) tests/cases/tm2_space_bad.py --out $(TM2_LOGS)/tm2_bad.gds
+	@if $(PYTHON_EXE) scripts/tm2/check_tm2.py --gds $(TM2_LOGS)/tm2_bad.gds --top tm2_space_bad \
+	    > $(TM2_LOGS)/tm2_bad.log 2>&1; then \
+	  cat $(TM2_LOGS)/tm2_bad.log; echo "check_tm2 passed two 10 um lines 4 um apart"; exit 1; \
+	fi
+	grep -q "^TM2.bR space 4.000 um over 200.00 um at (100.00, 12.00)" $(TM2_LOGS)/tm2_bad.log
+	grep -q "^TM2 FAIL: 1 space under 5.0 um" $(TM2_LOGS)/tm2_bad.log
+	@echo "check_tm2 failed on the bad layout, as it must"
+
 # Hold cells of the routed design by mode and cause, on its extraction
 HOLD_CELLS_DB ?= build/flow/route.odb
 HOLD_CELLS_SPEF ?= build/flow/route.spef
