@@ -782,7 +782,12 @@ included. Only TopMetal1 and TopMetal2 cross it.
 Signals route on Metal1 to Metal5. The power grid is a TopMetal1 and TopMetal2
 core ring fed by the twelve core supply pads, TopMetal1 vertical and TopMetal2
 horizontal stripes, Metal1 rails, and Metal5 straps over each SRAM down to its
-Metal4 supply pins. The SRAMs' VDD! and VDDARRAY! join VDD.
+Metal4 supply pins. The SRAMs' VDD! and VDDARRAY! join VDD. The ring's VDD and
+VSS wires are 10 um wide and 6 um apart on both layers: the kit's layout rules
+(TopMetal2, rule TM2.bR) ask 5.0 um beside a TopMetal2 line wider than 5.0 um
+over a parallel run of more than 50 um, and the ring's TopMetal2 sides run
+1,560 um side by side. ``make check-tm2`` holds the final GDS to that rule,
+which sign-off's DRC deck does not report.
 
 .. list-table:: Pads
    :header-rows: 1
