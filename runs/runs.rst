@@ -5,7 +5,10 @@ One row for each run of the flow that decided something. WNS and TNS are
 setup at the slow corner in ``func``, hold is the worst hold slack at the same
 corner, and area is standard-cell area without fill. Placed figures use ideal
 clocks and placement parasitics, so they are estimates until the clock tree
-and extraction. A record of each deciding run is in this folder.
+and extraction. DRC is sign-off's DRC check, the kit's deck, which does not
+report the kit's TM2.bR: every layout up to rc8 breaks that rule on the core
+ring (record "Sixteenth back-end pass"), and from rc9 ``make check-tm2``
+holds the GDS to it. A record of each deciding run is in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -759,3 +762,14 @@ and extraction. A record of each deciding run is in this folder.
      - 782,527
      - 942
      - Fifteenth back-end pass
+   * - rc9
+     - e36afc0 (rc8's RTL and flow, core ring wires 6 um apart), ``make finish`` from a clean clone, then ``make signoff`` of a234276 in the same build, 8 threads
+     - every stage to the GDS, full ``signoff run`` with ``--record``, own checks
+     - +0.008 (sign-off, registers; tdo -0.094 under its pending row)
+     - -0.094 (sign-off, func: tdo)
+     - +0.043 (sign-off, func and bist, fast); scan +0.060 (fast)
+     - 0
+     - every rule passes; LVS passes; TM2.bR: no marker (make check-tm2)
+     - 782,511
+     - 941
+     - Sixteenth back-end pass
