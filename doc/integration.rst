@@ -952,6 +952,15 @@ checks of run r1. Left out of them, or judged only in part:
 * Extraction: the kit's OpenRCX rules are nominal only. Sign-off takes the
   slow corner's RC as the nominal capacitance times 1.12 and the fast one's
   as times 0.88, and the three SPEF views are one extraction.
+* TopMetal2 space beside wide lines (the kit's TM2.bR, 5.0 um beside a
+  line wider than 5.0 um over a run of more than 50 um) is not reported by
+  sign-off's DRC deck. Release 1.0's GDS breaks it: the core ring's VDD and
+  VSS wires on TopMetal2 run 4 um apart along the south and north sides of
+  the core. On the same ring and outline (commit 7197d9c) ``make
+  check-tm2`` finds the two markers at (1,124.40, 344.88) and (1,124.40,
+  2,803.86) um; it was not run on release 1.0's GDS. From commit e36afc0
+  the ring's wires are 6 um apart, and ``make check-tm2`` passes on the
+  final GDS of run rc9.
 * SRAMs, I/O cells and bond pads are black boxes in DRC and LVS: their
   insides are the kit's. 903 markers where a bond pad meets its I/O cell
   (Pad.fR on Metal2 to TopMetal2) lie inside those black boxes and are not
